@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by working concrete cases through it. Each finding below was fixed in the plan before the RTL was written. The last column gives the test or run that covers it and its outcome so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 27 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, outcome
+   * - DR-1
+     - critical
+     - Both resets asserted together. The divider was held in reset with its gate closed, so ``axi_clk`` stopped before the register block saw its reset, and a register-bus reset released first never ended inside.
+     - While both resets are asserted, the divider holds its gate open and the register block is reset at the core rate. The internal register-bus reset lasts until the divider runs again, which then starts at a fixed phase.
+     - Bench run ``test=joint_reset``: both resets released in both orders and together, at every phase, from a random start, with an AXI access in the first cycle allowed. Gate simulation from all ones. Four-state reset simulation. Not yet run.
+   * - DR-2
+     - critical
+     - All four egress lanes read one lane group for eight cycles. Four gather words fill at one edge, the single write port drains them in four cycles, and a one-word buffer drops up to six freed pointers.
+     - Two gather words per sub-bank, and full words take the write port in a fixed rotating order.
+     - Bench run ``test=group_read``: 64 cycles of reads on one group, then the group is filled. The free count read over AXI must equal 1,024 less the cells held. Not yet run.
+   * - DR-3
+     - critical
+     - Bank channels of 8 um. A macro pair sends 523 nets through its channel against 291 usable vertical tracks.
+     - Channels of 16 um (14.3 um needed at 75% of the M3 and M5 tracks). The bank becomes 208 x 120 um.
+     - Bank global route with no overflow, congestion map in runs/. Not yet run.
+   * - DR-4
+     - critical
+     - The strip's west end left 30 x 50 um for 3,124 scan flip-flops and 1,084 pins on 50 um of edge.
+     - The allocator moves to the center, the strip grows to 80 um, and the pins use M4 and M6 along the strip and M6 along the banks.
+     - Top placement with its density map and pin placement, and the floorplan check in CI. Not yet run.
+   * - DR-5
+     - critical
+     - Macro power alone is 1.11 W/mm2. With one feed point per bump on a 50 um grid the drop reaches 3.8%.
+     - Each rail is fed on a 50 um grid, offset by 25 um, each point spread over the M9 straps under a 16 um pad.
+     - ``signoff`` ir at every level and the script that adds the top's and a partition's drop. Not yet run.
+   * - DR-6
+     - major
+     - A ready register loaded high in the cycle before the synchronized reset asserts stays high in the first reset cycle, so a transfer is accepted and lost.
+     - Every ready output is forced low from the first cycle in which the logic behind it is in reset.
+     - Bench run ``test=reset``: every valid held high across each reset's assertion, no handshake while in reset. Not yet run.
+   * - DR-7
+     - major
+     - After a core reset a stale handle is read, its pointer is freed while it is still among the fresh words, and it is later handed out twice.
+     - One allocated bit per pointer. A read of a pointer that is not allocated frees nothing and is counted as a bad free.
+     - Bench run ``test=bad_free``: never-returned handles, handles held across a core reset, one handle on two lanes at once, a handle read twice. Not yet run.
+   * - DR-8
+     - major
+     - With the read combine at the east end, about 3,360 nets cross the die center against 1,248 tracks beside the allocator.
+     - The west banks' read data is combined at their pins in the strip, leaving about 2,300 nets, routed on M6 over the allocator and the banks.
+     - Top global route with no overflow, congestion map in runs/. Not yet run.
+   * - DR-9
+     - major
+     - With the egress head registers at the east edge, the read set reached the allocator at 372 ps against 300 ps.
+     - The egress holding buffers and the arbiter sit against the allocator's east side, with budgets of 300 ps (read set in), 530 ps (``available`` out) and 500 ps (``request`` in).
+     - Placed timing of the top at the slow corner and the flat timing script. Not yet run.
+   * - DR-10
+     - major
+     - Lane ``i`` owning index ``i`` in every bank leaves lane 3 without a sub-bank at three sub-banks per bank.
+     - Lane ``i`` owns the sub-banks with ``s mod 4 = i``. Five sub-banks per bank are excluded.
+     - ``scripts/run_subbanks3.sh``: elaboration and short traffic at three sub-banks per bank. Not yet run.
+   * - DR-11
+     - major
+     - After one cycle in which a lane's whole group is read, a cell waits in the FIFO for as long as the lane runs at full rate, and a third such cycle pushes a handle past four cycles.
+     - The interface specification fixes the FIFO and ready policy and states the handle and read latency bounds with their conditions.
+     - Bench run ``test=overflow``: one lane group blocked for one, two and three cycles under full-rate ingress, each handle's latency checked. Not yet run.
+   * - DR-12
+     - minor
+     - A sub-bank whose macro queue and prefetch buffer are empty holds up to seven freed pointers in a partial gather word and stays ineligible.
+     - Freed pointers go straight from the gather buffer to the prefetch buffer when the macro queue is empty.
+     - Bench run ``test=refill``: fill a group, free seven cells per sub-bank, and the lane allocates again at once. Not yet run.
+   * - SR-1
+     - major
+     - A handle held across a core reset is read after its pointer has been allocated to a new cell. The allocated bit is set, so the new cell is returned and freed, and no error is counted.
+     - The interface specification makes a core reset void every handle and requires the queue manager and egress schedulers to discard them before the first cell after the reset. The bitmap's claim is limited to pointers not yet allocated again.
+     - Interface specification, "Reading a handle". Bench run ``test=bad_free`` presents held handles before any new cell and checks that they are counted and free nothing. Not yet run.

@@ -1,0 +1,5 @@
+set design corsica_bank
+set macro_masters {fakeram_256x128}
+
+# synthesis
+set clock_period 889

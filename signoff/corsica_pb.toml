@@ -1,0 +1,35 @@
+include = "signoff/corsica_pb.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/corsica_pb/1_synth.v"
+odb = "build/corsica_pb/6_final.odb"
+gds = "build/corsica_pb/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/corsica_pb.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corsica_pb.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "board resets, asynchronous at the pins, each behind a two-stage synchronizer"
