@@ -150,7 +150,7 @@ A read whose pointer is not allocated returns whatever the sub-bank holds at tha
 
 A core reset voids every handle returned before it. After a core reset, pointers are handed out again from address 0, so a handle held across the reset can name a pointer that has been allocated to a new cell. Reading it then returns the new cell and frees its pointer, and the new cell's own handle later counts as a bad free. The block cannot tell such a handle from a valid one. The queue manager and the egress schedulers must therefore discard every handle held when ``rst_n`` is asserted before the first cell is offered after the reset. Likewise, a handle read a second time after its pointer has been allocated again reads and frees the new cell. The bad-free check only covers handles whose pointer has not been allocated again.
 
-A handle may be presented on an egress lane from the cycle after it was returned on ``handle_id``.
+A handle may be presented on an egress lane from the cycle after it was returned on ``handle_id``. With ``SUBBANKS`` = 3 only sub-banks 0 to 11 exist. A handle that names sub-bank 12 to 15 is then arbitrated like any other, returns zero data with ``read_valid`` high at the usual latency and counts as a bad free.
 
 Register bus
 ------------
@@ -181,7 +181,7 @@ Counters are 32 bits wide, wrap around and are cleared by the core reset only. A
      - ``STATUS``
      - RW1C
      - 0 (core)
-     - Bit ``g``: the free count of lane group ``g`` has been below ``THRESHOLD[g]``. Writing 1 clears the bit. A bit that is set and cleared in the same cycle stays set.
+     - Bit ``g``: the free count of lane group ``g`` has been below ``THRESHOLD[g]``. Writing 1 clears the bit in the core cycle that ends on the ``axi_clk`` edge after the write handshake. If the condition holds in that cycle, the bit stays set.
    * - ``0x010 + 4g``
      - ``THRESHOLD[g]``
      - RW
@@ -240,7 +240,7 @@ Clocks and resets
      - Clears the register block: thresholds, pending transfers and responses. The data path and the counters carry on.
    * - both
      - 8 ``clk`` cycles, overlapping
-     - Both of the above. While both synchronized resets are asserted, ``axi_clk`` has a rising edge at every ``clk`` edge, so that the register block is reset at the core rate, and ``axi_clk_phase`` is high in every cycle. When either reset ends, the divider restarts at a fixed phase: the first cycle after the joint state has ``axi_clk_phase`` low, and the register block leaves reset at a rising edge of ``axi_clk`` after that, never at a core-rate edge.
+     - Both of the above. While both internal resets are asserted (the core reset after its synchronizer and the register-bus reset after its synchronizer and one further register), ``axi_clk`` has a rising edge at every ``clk`` edge, so that the register block is reset at the core rate, and ``axi_clk_phase`` is high in every cycle. When either reset ends, the divider restarts at a fixed phase: the first cycle after the joint state has ``axi_clk_phase`` low, and the register block leaves reset at a rising edge of ``axi_clk`` after that, never at a core-rate edge.
 
 After power-up, both resets must be asserted together for at least their minimum length, which also sets the phase of the clock divider.
 

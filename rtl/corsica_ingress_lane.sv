@@ -1,0 +1,163 @@
+module corsica_ingress_lane (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         scan_en,
+
+  input  logic         ingress_valid,
+  input  logic [255:0] ingress_data,
+  output logic         ingress_ready,
+
+  output logic         request,
+  input  logic         available,
+  output logic [255:0] write_data,
+
+  input  logic         write_valid,
+  input  logic [3:0]   write_subbank,
+  input  logic [7:0]   write_address,
+  output logic         handle_valid,
+  output logic [11:0]  handle_id,
+
+  output logic         accepted_event,
+  output logic         waited_event
+);
+
+  localparam int SLOTS = 3;
+  localparam int CELL_BITS = corsica_pkg::CELL_BITS;
+
+  // The ring holds the cells still waiting for a sub-bank and the one whose
+  // data goes to the banks this cycle. Every accepted cell is written at the
+  // slot after the waiting ones, so the late ingress_valid only enables a
+  // clock gate. The granted cell is always the head.
+  logic [1:0]       waiting_q;
+  logic [SLOTS-1:0] head_slot_q;
+  logic [SLOTS-1:0] write_slot_q;
+  logic [SLOTS-1:0] send_slot_q;
+  logic             ready_q;
+
+  logic             accept;
+  logic             waiting;
+  logic             grant;
+  logic [1:0]       waiting_next;
+
+  assign ingress_ready = ready_q && reset_n;
+  assign accept = ingress_valid && ingress_ready;
+  assign waiting = (waiting_q != 2'd0) && reset_n;
+  assign request = waiting || accept;
+  assign grant = request && available;
+
+  always_comb begin
+    waiting_next = waiting_q;
+    if (accept && !grant) begin
+      waiting_next = waiting_q + 2'd1;
+    end
+    if (grant && !accept) begin
+      waiting_next = waiting_q - 2'd1;
+    end
+  end
+
+  // ring control
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      waiting_q <= 2'd0;
+      head_slot_q <= 3'b001;
+      write_slot_q <= 3'b001;
+      ready_q <= 1'b0;
+    end else begin
+      waiting_q <= waiting_next;
+      if (grant) begin
+        head_slot_q <= {head_slot_q[SLOTS-2:0], head_slot_q[SLOTS-1]};
+      end
+      if (accept) begin
+        write_slot_q <= {write_slot_q[SLOTS-2:0], write_slot_q[SLOTS-1]};
+      end
+      ready_q <= waiting_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    send_slot_q <= head_slot_q;
+  end
+
+  // cell slots
+  logic [CELL_BITS-1:0] slot_data_q [SLOTS];
+
+  for (genvar k = 0; k < SLOTS; k++) begin : gen_slot
+    logic                 slot_clk;
+    logic [CELL_BITS-1:0] data_q;
+
+    corsica_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (accept && write_slot_q[k]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data_q <= ingress_data;
+    end
+
+    assign slot_data_q[k] = data_q;
+  end
+
+  // granted cell to the banks
+  always_comb begin
+    write_data = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      write_data = write_data | (slot_data_q[k] & {CELL_BITS{send_slot_q[k]}});
+    end
+  end
+
+  // handle registers
+  logic        handle_valid_q;
+  logic [11:0] handle_id_q;
+  logic        handle_load;
+  logic        handle_clk;
+
+  assign handle_load = write_valid && reset_n;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      handle_valid_q <= 1'b0;
+    end else begin
+      handle_valid_q <= write_valid;
+    end
+  end
+
+  corsica_clock_gate u_handle_gate (
+    .clk       (clk),
+    .enable    (write_valid || handle_valid_q || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (handle_clk)
+  );
+
+  always_ff @(posedge handle_clk) begin
+    handle_id_q <= {write_subbank, write_address} & {12{handle_load}};
+  end
+
+  // The synchronized reset masks the port in its first cycle, before the
+  // registers behind it have been cleared.
+  assign handle_valid = handle_valid_q && reset_n;
+  assign handle_id = handle_id_q & {12{reset_n}};
+
+  // counter events
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      accepted_event <= 1'b0;
+      waited_event <= 1'b0;
+    end else begin
+      accepted_event <= accept;
+      waited_event <= accept && (waiting || !available);
+    end
+  end
+
+  // ring occupancy
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(accept && waiting_q == 2'd2))
+        else $error("ingress cell accepted with two waiting");
+      assert (waiting_q != 2'd3)
+        else $error("ingress ring overflow");
+    end
+  end
+
+endmodule
