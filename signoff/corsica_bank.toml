@@ -1,0 +1,25 @@
+include = "signoff/corsica_bank.limits.toml"
+design = "designs/corsica_bank.json"
+patience = 2
+
+[files]
+synth = "build/corsica_bank/1_synth.v"
+odb = "build/corsica_bank/6_final.odb"
+gds = "build/corsica_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/corsica_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corsica_bank.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
