@@ -17,6 +17,11 @@ package corsica_pkg;
   localparam int FREE_COUNT_BITS = 9;
   localparam int GROUP_COUNT_BITS = 11;
 
+  localparam int MEMBER_BITS = 2;
+  localparam int POINTER_INDEX_BITS = 3;
+  localparam int QUEUE_SLOT_BITS = 5;
+  typedef logic [POINTERS_PER_WORD-1:0][ADDRESS_BITS-1:0] free_word_t;
+
   localparam int BANK_SCAN_CHAINS = 2;
   localparam int ALLOC_SCAN_CHAINS = 8;
   localparam int TOP_SCAN_CHAINS = 4;
