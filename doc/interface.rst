@@ -108,7 +108,7 @@ Handles and sub-banks
 
 The buffer holds 16 sub-banks of 256 cells. Sub-bank ``s`` is sub-bank ``j`` of bank partition ``b``, with ``s = 4b + j``. A handle is ``{s[3:0], address[7:0]}``. Ingress lane ``i`` stores its cells only in its lane group, the four sub-banks with ``s mod 4 = i``, so bits 9:8 of every handle returned on lane ``i`` equal ``i``. Any egress lane can read any handle.
 
-A pointer is the address of one cell within a sub-bank. It is allocated when its handle is returned and freed when its handle is read. Each sub-bank keeps its free pointers in a free list. The free count of a sub-bank is the number of its pointers that are not allocated, and the free count of a lane group is the sum over its four sub-banks (1,024 after a core reset).
+A pointer is the address of one cell within a sub-bank. It is allocated when its handle is returned and freed when its handle is read. Each sub-bank keeps its free pointers in a free list. The free count of a sub-bank is the number of its pointers that are not allocated, and the free count of a lane group is the sum over its sub-banks (1,024 after a core reset, or 768 with ``SUBBANKS`` = 3).
 
 Ingress lanes
 -------------
