@@ -126,7 +126,7 @@ A cell accepted in cycle ``t`` is therefore allocated in cycle ``a = t + W(t) + 
 
 A sub-bank whose free count is 32 or more always has a pointer ready, except in the first 8 cycles after the end of a core reset. A sub-bank with fewer free pointers can be ineligible for a few cycles while its freed pointers move through the free list, and it is never ineligible for lack of pointers for more than 8 cycles in a row while its free count is above 0 and no further allocations are made from it. When all four sub-banks of a group have a free count of 0, the lane's cells wait in the FIFO and ``ingress_ready`` falls once two cells wait.
 
-A lane at full rate keeps ``W`` at its value, so one cycle in which the lane's whole group is read leaves one cell waiting for as long as the lane stays at full rate. Its later handles then take three cycles. A second such cycle raises this to four, and ``ingress_ready`` falls until the FIFO drains.
+A lane at full rate keeps ``W`` at its value, so one cycle in which the lane's whole group is read leaves one cell waiting for as long as the lane stays at full rate. Its later handles then take three cycles. A second such cycle raises this to four. Two cells then wait in every other cycle, and ``ingress_ready`` is low in the cycle after each, so the lane no longer runs at full rate.
 
 Egress lanes
 ------------
@@ -148,7 +148,7 @@ A read returns the data written with that handle when the handle was returned af
 
 A read whose pointer is not allocated returns whatever the sub-bank holds at that address, frees nothing and counts as a bad free on its egress lane. This covers a handle that was never returned, a handle returned before the last core reset whose pointer has not been allocated since, and the second read of a handle. Two egress lanes presenting the same handle in the same cycle are served one after the other by the arbitration rule. Both reads return the cell's data, the lower lane's read frees the pointer and the other counts as a bad free.
 
-A core reset voids every handle returned before it. After a core reset, pointers are handed out again from address 0, so a handle held across the reset can name a pointer that has been allocated to a new cell. Reading it then returns the new cell and frees its pointer, and the new cell's own handle later counts as a bad free. The block cannot tell such a handle from a valid one. The queue manager and the egress schedulers must therefore discard every handle held when ``rst_n`` is asserted before the first cell is offered after the reset. Likewise, a handle read a second time after its pointer has been allocated again reads and frees the new cell. The bad-free check only covers handles whose pointer has not been allocated again.
+A core reset leaves the contents of the sub-banks alone, and it voids every handle returned before it. After a core reset, pointers are handed out again from address 0, so a handle held across the reset can name a pointer that has been allocated to a new cell. Reading it then returns the new cell and frees its pointer, and the new cell's own handle later counts as a bad free. The block cannot tell such a handle from a valid one. The queue manager and the egress schedulers must therefore discard every handle held when ``rst_n`` is asserted before the first cell is offered after the reset. Likewise, a handle read a second time after its pointer has been allocated again reads and frees the new cell. The bad-free check only covers handles whose pointer has not been allocated again.
 
 A handle may be presented on an egress lane from the cycle after it was returned on ``handle_id``. With ``SUBBANKS`` = 3 only sub-banks 0 to 11 exist. A handle that names sub-bank 12 to 15 is then arbitrated like any other, returns zero data with ``read_valid`` high at the usual latency and counts as a bad free.
 
@@ -157,7 +157,7 @@ Register bus
 
 The register block is an AXI4-Lite slave with 32-bit data on ``axi_clk``, which runs at half the core rate (562.5 MHz). ``axi_clk`` is made inside by a clock gate on ``clk``, so its rising edges coincide with every second rising edge of ``clk``. The master samples and changes the ``s_axi_*`` signals at the rising edges of ``clk`` that end a cycle in which ``axi_clk_phase`` is high, and holds them through the two core cycles between. The bus follows the AXI4-Lite protocol. In addition:
 
-* A write is taken when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response is waiting. The slave then raises ``s_axi_awready`` and ``s_axi_wready`` together for one ``axi_clk`` cycle. ``s_axi_bvalid`` follows within two ``axi_clk`` cycles.
+* A write is taken when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response is waiting. The slave then raises ``s_axi_awready`` and ``s_axi_wready`` together for one ``axi_clk`` cycle, within three ``axi_clk`` cycles. ``s_axi_arready`` likewise rises within three ``axi_clk`` cycles of ``s_axi_arvalid``. ``s_axi_bvalid`` follows within two ``axi_clk`` cycles.
 * A read is taken when ``s_axi_arvalid`` is high and no read response is waiting, and ``s_axi_rvalid`` follows within two ``axi_clk`` cycles of ``s_axi_arready``.
 * ``s_axi_wstrb`` selects the bytes that a write changes.
 * A read or write of an address that is not in the table below returns SLVERR (``2'b10``) and has no effect, and the read data is zero. Every other access returns OKAY. Writes to read-only registers are ignored. Bits 1:0 of an address are ignored.
@@ -237,7 +237,7 @@ Clocks and resets
      - Clears the ingress lanes, overflow FIFOs, egress buffers, arbitration, allocator, free lists, counters, status and free counts, and voids every handle. Cells in flight are lost, and no handle or read data for them leaves. The register bus keeps working: counters and status read as zero, free counts as 1,024, and writes to ``STATUS`` are ignored while the reset lasts.
    * - ``axi_rst_n`` alone
      - 8 ``clk`` cycles
-     - Clears the register block: thresholds, pending transfers and responses. The data path and the counters carry on.
+     - Clears the register block: thresholds, pending transfers and responses. A write whose response is dropped may or may not have taken effect. The data path and the counters carry on.
    * - both
      - 8 ``clk`` cycles, overlapping
      - Both of the above. While both internal resets are asserted (the core reset after its synchronizer and the register-bus reset after its synchronizer and one further register), ``axi_clk`` has a rising edge at every ``clk`` edge, so that the register block is reset at the core rate, and ``axi_clk_phase`` is high in every cycle. When either reset ends, the divider restarts at a fixed phase: the first cycle after the joint state has ``axi_clk_phase`` low, and the register block leaves reset at a rising edge of ``axi_clk`` after that, never at a core-rate edge.

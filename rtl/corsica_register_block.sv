@@ -217,9 +217,13 @@ module corsica_register_block (
     if (!bus_reset_n) begin
       read_ready_q <= 1'b0;
       rvalid_q <= 1'b0;
+      rresp_q <= RESPONSE_OKAY;
     end else begin
       read_ready_q <= s_axi_arvalid && !read_ready_q && !rvalid_q;
       rvalid_q <= read_taken || (rvalid_q && !s_axi_rready);
+      if (read_taken) begin
+        rresp_q <= is_register(read_word) ? RESPONSE_OKAY : RESPONSE_SLVERR;
+      end
     end
   end
 
@@ -232,7 +236,6 @@ module corsica_register_block (
 
   always_ff @(posedge read_clk) begin
     rdata_q <= read_value;
-    rresp_q <= is_register(read_word) ? RESPONSE_OKAY : RESPONSE_SLVERR;
   end
 
   assign s_axi_rvalid = rvalid_q && bus_reset_n;
