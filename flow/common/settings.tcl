@@ -45,12 +45,17 @@ set dont_use_repair {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQNx3_* DFFLQx4_* DFF
 set tie_high "TIEHIx1_ASAP7_75t_$primary_suffix H"
 set tie_low "TIELOx1_ASAP7_75t_$primary_suffix L"
 set min_buffer "BUFx2_ASAP7_75t_$primary_suffix A Y"
-set abc_driver BUFx2_ASAP7_75t_$primary_suffix
+set abc_driver BUFx2_ASAP7_75t_R
 set abc_load_ff 3.898
 
 # scan
 set flop_masters {DFFHQNx1 DFFHQNx2}
 set scan_master SDFHx1
+
+# repair
+# A fanout limit makes repair build trees for scan_en, the reset and the
+# clock gate enables, which reach thousands of flops.
+set max_fanout 24
 
 # rows and taps
 set site asap7sc7p5t

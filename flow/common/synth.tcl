@@ -19,6 +19,9 @@ foreach macro $macro_masters {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# assertions serve simulation only
+chformal -remove
+
 # generic synthesis
 # Clock gates are instantiated cells of the kit and must survive every sweep.
 setattr -set keep 1 t:ICG*

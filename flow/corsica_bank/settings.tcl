@@ -3,3 +3,41 @@ set macro_masters {fakeram_256x128}
 
 # synthesis
 set clock_period 889
+
+# floorplan
+# The macro row sets the width. The core keeps 1.08 um (four rows) clear of
+# the die edge for the pins, so the supply straps stop short of them.
+set die_area {0 0 208 120}
+set core_margin 1.08
+set target_utilization 0.55
+set max_utilization 0.65
+set macro_halo 2.0
+set macro_channel 16.0
+
+# routing layers
+set min_routing_layer M2
+set max_routing_layer M5
+set min_clock_layer M4
+
+# pins
+# Signal pins run along the strip-facing (south) edge from its outer (west)
+# end, and the clock pin sits at the middle of that edge.
+set pin_layers {M3 M5}
+set pin_sides {* south}
+set pin_span {1.0 143.0}
+set pin_depth 0.2
+set clock_pin_x 104.0
+set clock_pin_clearance 1.0
+
+# power grid
+set supply_pin_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.976
+
+# scan
+set scan_chains 2
+
+# placement
+set buffer_ports 0
+set place_density 0.60

@@ -1,0 +1,68 @@
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+THREADS ?= 4
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+export FLOW_HOME THREADS RTL_FILES
+export TMPDIR ?= /tmp
+
+COMMON = flow/common/settings.tcl flow/common/open.tcl
+run_openroad = LEVEL=$(1) $(OPENROAD) -no_init -no_splash -exit -log $(2).log $(3)
+
+.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-check
+.PHONY: alloc-synth alloc-floorplan alloc-global-place alloc-place alloc-check
+.PHONY: ci-flow check-floorplan-fails bank-image alloc-image
+
+# bank partition
+bank-synth: build/corsica_bank/1_synth.v
+bank-floorplan: build/corsica_bank/2_floorplan.odb
+bank-global-place: build/corsica_bank/3_1_global_place.odb
+bank-place: build/corsica_bank/3_place.odb
+bank-image: build/corsica_bank/3_place.png
+bank-check: build/corsica_bank/3_place.odb
+	LEVEL=corsica_bank $(OPENROAD) -python -exit scripts/check_floorplan.py $<
+
+# allocator partition
+alloc-synth: build/corsica_alloc/1_synth.v
+alloc-floorplan: build/corsica_alloc/2_floorplan.odb
+alloc-global-place: build/corsica_alloc/3_1_global_place.odb
+alloc-place: build/corsica_alloc/3_place.odb
+alloc-image: build/corsica_alloc/3_place.png
+alloc-check: build/corsica_alloc/3_place.odb
+	LEVEL=corsica_alloc $(OPENROAD) -python -exit scripts/check_floorplan.py $<
+
+# stages
+build/%/1_synth.v: $(RTL_FILES) flow/common/synth.tcl flow/common/settings.tcl flow/%/settings.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* $(YOSYS) -q -l $(@D)/1_synth.log -c flow/common/synth.tcl
+
+build/%/2_floorplan.odb: build/%/1_synth.v constraints/%.sdc $(COMMON) flow/common/floorplan.tcl \
+  flow/common/scan_swap.tcl flow/%/settings.tcl flow/%/macros.tcl flow/%/pins.tcl flow/%/grid.tcl
+	$(call run_openroad,$*,$(@D)/2_floorplan,flow/common/floorplan.tcl)
+
+build/%/3_1_global_place.odb: build/%/2_floorplan.odb flow/common/global_place.tcl flow/common/scan_stitch.tcl
+	$(call run_openroad,$*,$(@D)/3_1_global_place,flow/common/global_place.tcl)
+
+build/%/3_place.odb: build/%/3_1_global_place.odb flow/common/place.tcl flow/common/report.tcl
+	$(call run_openroad,$*,$(@D)/3_place,flow/common/place.tcl)
+
+# layout pictures
+# save_image needs a display, which xvfb-run provides.
+build/%/3_place.png: build/%/3_place.odb flow/common/image.tcl
+	LEVEL=$* xvfb-run -a $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl
+
+# continuous integration
+# The bank through global placement, held to its constraints, macros,
+# supplies and floorplan targets.
+ci-flow: build/corsica_bank/3_1_global_place.odb
+	LEVEL=corsica_bank $(OPENROAD) -no_init -no_splash -exit -log build/corsica_bank/ci_checks.log flow/common/ci_checks.tcl
+	LEVEL=corsica_bank $(OPENROAD) -python -exit scripts/check_floorplan.py $<
+
+# The floorplan check must fail on a bank whose first macro stands upright.
+check-floorplan-fails: build/corsica_bank/3_1_global_place.odb
+	@mkdir -p build/tests
+	LEVEL=corsica_bank $(OPENROAD) -no_init -no_splash -exit tests/cases/upright_macro.tcl
+	! LEVEL=corsica_bank $(OPENROAD) -python -exit scripts/check_floorplan.py build/tests/upright_macro.odb \
+	  > build/tests/upright_macro.log
+	grep "^FAIL macro pairs" build/tests/upright_macro.log
