@@ -66,3 +66,29 @@ check-floorplan-fails: build/corsica_bank/3_1_global_place.odb
 	! LEVEL=corsica_bank $(OPENROAD) -python -exit scripts/check_floorplan.py build/tests/upright_macro.odb \
 	  > build/tests/upright_macro.log
 	grep "^FAIL macro pairs" build/tests/upright_macro.log
+
+# top level
+include flow/corsica_pb/top.mk
+
+# project simulations
+.PHONY: subbanks3 reset-x model-tests ci ci-signoff ci-early
+
+subbanks3:
+	scripts/run_subbanks3.sh $(if $(INJECT),--inject $(INJECT))
+
+reset-x:
+	scripts/run_reset_x.sh $(if $(INJECT),--inject $(INJECT))
+
+model-tests:
+	/usr/bin/python3 -m pytest -q tests/test_model.py
+
+# continuous integration
+ci-signoff:
+	signoff run signoff/corsica_pb.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_pb
+
+ci-early: build/corsica_bank/3_1_global_place.odb build/corsica_alloc/1_synth.v build/corsica_pb/1_synth.v
+	signoff run signoff/corsica_bank.toml --early build/corsica_bank/3_1_global_place.odb --out build/ci/early_bank
+	signoff run signoff/corsica_alloc.toml --early build/corsica_alloc/1_synth.v --out build/ci/early_alloc
+	signoff run signoff/corsica_pb.toml --early build/corsica_pb/1_synth.v --out build/ci/early_pb
+
+ci: model-tests ci-signoff ci-flow check-floorplan-fails ci-early subbanks3 reset-x

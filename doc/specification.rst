@@ -258,21 +258,21 @@ Inside the bank, the macro clock pins are clocked about 60 ps ahead of the regis
 Partition port budgets
 ----------------------
 
-Every path between the top and a partition starts and ends at a register, except the allocation loop. A registered path across the boundary has 889 ps less 27 ps of uncertainty. The side that holds the wire (the top, with repeaters in the strip) takes most of it. Port budgets are written as external delays against the mean clock arrival at the partition's registers:
+Every path between the top and a partition starts and ends at a register, except the allocation loop. A registered path across the boundary has 889 ps less 27 ps of uncertainty. The top holds the long wires, with repeaters in the strip, so it gets the larger share. An input of a partition may arrive 40% of the period (356 ps) after the mean clock arrival at its registers, which leaves the partition 506 ps from its pin to a register. An output must leave within 25% of the period, so the top has 667 ps from the partition's pin to its own register or the other partition's pin. The loop's three ports have their own budgets:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 40 20 40
 
    * - Partition ports
      - External delay
      - Time left inside
-   * - bank inputs (write and read commands, write data)
-     - 445 ps in
-     - 417 ps, input buffer to register
-   * - bank outputs (``read_valid``, ``read_data``)
-     - 660 ps out
-     - 202 ps, register to pin
+   * - bank and allocator registered inputs
+     - 356 ps in (40%)
+     - 506 ps
+   * - bank and allocator registered outputs
+     - 667 ps out (75%)
+     - 195 ps
    * - allocator ``read_set``
      - 300 ps in
      - loop, see above
@@ -282,12 +282,6 @@ Every path between the top and a partition starts and ends at a register, except
    * - allocator ``available``
      - 359 ps out (leaves by 530 ps)
      - loop, see above
-   * - allocator registered inputs (``free_*``)
-     - 445 ps in
-     - 417 ps
-   * - allocator registered outputs (``write_*``, ``free_error``, ``free_count``)
-     - 560 ps out
-     - 302 ps
 
 These budgets must hold in all four bank placements, because the bank has one abstract and the four copies see different wire lengths at the top.
 

@@ -24,3 +24,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+[[timing.port]]
+name = ["read_set*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["request*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["available*"]
+modes = ["func"]
+output_ns = [0.0, 0.359]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
