@@ -56,7 +56,7 @@ The plan was reviewed against the statement of work by working concrete cases th
      - major
      - With the egress head registers at the east edge, the read set reached the allocator at 372 ps against 300 ps.
      - The egress holding buffers and the arbiter sit against the allocator's east side, with budgets of 300 ps (read set in), 530 ps (``available`` out) and 500 ps (``request`` in).
-     - Placed timing of the top at the slow corner and the flat timing script. Not yet run.
+     - Placed timing of the top at the slow corner and the flat timing script. The allocator alone placed at -23.6 ps with the read set entering on its east edge, which led to AR-2. Top not yet run.
    * - DR-10
      - major
      - Lane ``i`` owning index ``i`` in every bank leaves lane 3 without a sub-bank at three sub-banks per bank.
@@ -77,3 +77,13 @@ The plan was reviewed against the statement of work by working concrete cases th
      - A handle held across a core reset is read after its pointer has been allocated to a new cell. The allocated bit is set, so the new cell is returned and freed, and no error is counted.
      - The interface specification makes a core reset void every handle and requires the queue manager and egress schedulers to discard them before the first cell after the reset. The bitmap's claim is limited to pointers not yet allocated again.
      - Interface specification, "Reading a handle". Bench run ``test=bad_free`` presents held handles before any new cell and checks that they are counted and free nothing. Not yet run.
+   * - AR-1
+     - major
+     - The first placement of the allocator at the plan's 140 x 64 um came to 88.9% utilization, since its cells take 5,700 um2 against 3,900 planned.
+     - The allocator becomes 156 x 86 um, the center strip 100 um and the die 426 x 340 um. The banks' pin zones shrink to 130 um, so that no bank pin lies over the allocator.
+     - Placement of the allocator on the new outline, and the floorplan check in CI. Not yet run.
+   * - AR-2
+     - major
+     - With the arbiter on the allocator's east side and ``available`` on its west edge, ``read_set[4]`` to ``available[0]`` crossed the block and missed by 23.6 ps at placement, with three gates and about 85 ps of wire.
+     - The loop's three ports move to the allocator's west edge, and the egress holding buffers and the arbiter to its west side, beside the ingress lane control. The handles from the east edge reach the holding buffers through a registered path.
+     - Placement of the allocator and of the top, and the flat timing script. Not yet run.

@@ -118,7 +118,7 @@ Each ingress lane has a two-entry overflow FIFO for cells that were accepted but
 1. ``ingress_ready`` is high in cycle ``t+1`` exactly when ``W(t+1) < 2``, outside reset.
 2. In each cycle the lane allocates at most one cell, always the oldest unallocated one. The cell accepted in cycle ``t`` is a candidate in ``t`` itself when ``W(t) = 0``.
 3. The lane allocates in cycle ``t`` when it has a candidate and at least one sub-bank of its group is eligible. A sub-bank is eligible in cycle ``t`` when no egress lane wins arbitration for it in cycle ``t`` (see Egress lanes) and its free list has a pointer ready.
-4. Among the eligible sub-banks the lane takes the first in the order ``k+1, k+2, k+3, k`` (modulo 4, by bank index ``b``), where ``b = k`` is the sub-bank it allocated from last. After a core reset ``k`` is 3, so bank 0 comes first.
+4. The members of a group are numbered ``k = 0, 1, ...`` in increasing ``s`` (by bank index at ``SUBBANKS`` = 4). Among the eligible members the lane takes the first in the order ``k+1, k+2, ...`` up to ``k`` itself (modulo the group size), where ``k`` is the member it allocated from last. After a core reset ``k`` is the last member, so member 0 comes first.
 5. Within a sub-bank the first 256 allocations after a core reset return the addresses 0 to 255 in order. Later allocations return freed pointers in an order that is free.
 6. The handle of a cell allocated in cycle ``a`` is on ``handle_valid`` and ``handle_id`` in cycle ``a+2``, for one cycle.
 

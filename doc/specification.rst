@@ -32,7 +32,39 @@ Sub-banks and lane groups
 
 The size parameter is ``SUBBANKS``, the number of sub-banks in one bank partition, set in ``corsica_pkg``. Sub-bank ``s = SUBBANKS*b + j`` is sub-bank ``j`` of bank ``b``, and the handle is ``{s[3:0], address[7:0]}``. Ingress lane ``i`` owns the sub-banks with ``s mod 4 = i``, which puts one sub-bank of each lane in every bank at ``SUBBANKS = 4`` and spreads each lane over all partitions at 3. The top routes each lane's data to the write ports of the sub-banks it owns, so the bank module is the same at both values. A value of 5 is excluded, because 20 sub-banks need a 13-bit handle and 160-word free lists.
 
-``SUBBANKS`` is 4. The statement of work asks for 16 sub-banks of 256 cells, 128 KB in all, and only 4 gives that capacity. The cell count of the first synthesis at 4 is recorded in the Size section, and it lies within the planned estimate, so the smaller value is not needed to meet the area plan. The RTL still elaborates and runs at 3 (the project script ``scripts/run_subbanks3.sh``).
+``SUBBANKS`` is 4. The statement of work asks for 16 sub-banks of 256 cells, 128 KB in all, and only 4 gives that capacity. The first synthesis at 4 gave about 57,000 unique cells, close to the planned 54,000, so the smaller value is not needed to meet the area plan. The RTL still elaborates and runs at 3 (the project script ``scripts/run_subbanks3.sh``).
+
+Size
+----
+
+The first synthesis at ``SUBBANKS`` = 4, before scan and placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Cells
+     - Flops
+     - Cell area (um2)
+     - Plan
+   * - ``corsica_bank`` (each)
+     - 6,972
+     - 2,149
+     - 1,048
+     - 20,000 cells
+   * - ``corsica_alloc``
+     - 36,754
+     - 9,533
+     - 5,699
+     - 19,000 cells
+   * - ``corsica_pb`` (own logic)
+     - about 13,600
+     - about 5,200
+     - 2,317
+     - 15,000 cells
+
+The allocator is twice its estimate, because its 4,096 bitmap flops and 4,096 prefetch and gather flops each need set, clear and select logic. The bank is a third of its estimate, since it holds little beyond its port registers and the read select. With four banks the whole design has about 78,000 cells at synthesis.
 
 Write path
 ----------
@@ -128,7 +160,7 @@ The allocation loop runs from the egress head registers through arbitration and 
      - about 730 ps
      - Grant, pointer select and pop enable into the allocator's registers
 
-The egress holding buffers and the arbiter are placed against the allocator's east side to hold the read set to 300 ps.
+The three ports of the loop lie on the allocator's west edge. The egress holding buffers and the arbiter are placed against the allocator's west side, beside the ingress lane control, so that the loop does not cross the allocator. The handles reach the holding buffers from the east edge through a registered path, with 417 ps for about 290 um of repeated wire.
 
 Memories
 --------
@@ -198,7 +230,7 @@ Every flip-flop is a scan flip-flop (``SDFHx1`` and its sizes), swapped in after
 Floorplan
 ---------
 
-The outlines below are those of the plan, at the starting utilization of 55% for the bank and 56% for the allocator. They are fixed at RTL freeze from the measured cell area.
+The outlines below follow from the first placement, at a utilization of about 55% for the bank and 56% for the allocator. The allocator's cell area came to 5,700 um2 at synthesis, so it needs about 13,400 um2, which does not fit the 140 x 64 um of the first plan. The outlines are fixed at RTL freeze from the measured cell area.
 
 .. list-table::
    :header-rows: 1
@@ -211,19 +243,19 @@ The outlines below are those of the plan, at the starting utilization of 55% for
      - 208 x 120 um
      - 24,960 um2 (11,236 macro)
    * - ``corsica_alloc``
-     - 140 x 64 um
-     - 8,960 um2 (1,124 macro)
+     - 156 x 86 um
+     - 13,416 um2 (1,124 macro)
    * - ``corsica_pb``
-     - 426 x 320 um
-     - 136,320 um2
+     - 426 x 340 um
+     - 144,840 um2
 
 In each bank the eight macros stand in one row along the edge away from the center strip, in facing pairs with the left macro mirrored, so that both pin edges of a sub-bank open into one channel. The macros block M1 to M4 and their pins lie on M4 along one edge, so the channel's vertical tracks on M3 and M5 carry every net of the pair. A pair has 523 nets: 128 write data and 128 read data bits per macro, and the address, enable, write enable and clock that the two macros share. M3 has 27.8 tracks per um (36 nm pitch) and M5 20.8 (48 nm), so at 75% use a channel needs 523 / (0.75 x 48.6) = 14.3 um, and the channels are 16 um wide. Four pairs of 2 x 16.72 um macros and a 16 um channel take 198 um, and the bank is 208 um wide. The 84 um macro row and a 36 um logic band give 120 um of height. The logic band holds the input and output registers and the read select.
 
-The bank's signal pins lie on its strip-facing edge, on the 143 um nearest its outer side, on M3 and M5 (about 15 pins per um for 2,133 signal pins). Its clock pin is at the middle of the same edge.
+The bank's signal pins lie on its strip-facing edge, on the 130 um nearest its outer side, on M3 and M5 (about 16 pins per um for 2,133 signal pins, a third of the tracks). Its clock pin is at the middle of the same edge.
 
-The four banks stand in a 2x2 arrangement around a horizontal center strip 80 um high, with a plain channel of 10 um between the west and east columns, so the die is 2 x 208 + 10 = 426 um wide and 2 x 120 + 80 = 320 um high. ``u_bank0`` (northwest) is placed R0, ``u_bank1`` (northeast) MY, ``u_bank2`` (southwest) MX and ``u_bank3`` (southeast) R180, so that every bank faces the strip and no bank pin lies over the allocator.
+The four banks stand in a 2x2 arrangement around a horizontal center strip 100 um high, with a plain channel of 10 um between the west and east columns, so the die is 2 x 208 + 10 = 426 um wide and 2 x 120 + 100 = 340 um high. The strip holds the 86 um allocator with 7 um channel rows above and below it. The gap between the banks' pin zones is 426 - 2 x 130 = 166 um, which takes the 156 um allocator. ``u_bank0`` (northwest) is placed R0, ``u_bank1`` (northeast) MY, ``u_bank2`` (southwest) MX and ``u_bank3`` (southeast) R180, so that every bank faces the strip and no bank pin lies over the allocator.
 
-The strip carries the data from west to east. The west end holds the ingress lane registers, FIFOs and handle registers. The allocator sits at the center, between the banks' pin zones. The egress holding buffers and the arbiter sit against its east side. The east end holds the read combine, the output registers and the register block. The read data of the two west banks is combined in the strip at their pins before it goes east, and likewise for the east banks, which leaves about 2,300 nets across the allocator's span. The top carries them on M6 over the allocator, in the channel rows beside it and on M6 over the banks, with repeaters in the strip.
+The strip carries the data from west to east. The west end holds the ingress lane registers, FIFOs and handle registers. The allocator sits at the center, between the banks' pin zones. The egress holding buffers and the arbiter sit against its west side, beside the ingress lane control. The east end holds the read combine, the output registers and the register block. The read data of the two west banks is combined in the strip at their pins before it goes east, and likewise for the east banks, which leaves about 2,300 nets across the allocator's span. The top carries them on M6 over the allocator, in the channel rows beside it and on M6 over the banks, with repeaters in the strip.
 
 Ingress and handle return lie on the west edge, egress handles and read data on the east edge, and the register bus with its reset and phase on the south edge. The west and east edges each carry about 1,084 pins, on M4 and M6 along the strip and on M6 along the banks. The ``clk`` port is on the south edge at the central channel.
 
