@@ -1,0 +1,36 @@
+set level $::env(LEVEL)
+set build_dir build/$level
+source flow/common/settings.tcl
+source flow/$level/settings.tcl
+
+# One corner a session: with several loaded, every view gets the slow
+# clock-to-output.
+set corner $::env(ABSTRACT_CORNER)
+set tag [dict get $corner_tag $corner]
+source $platform_dir/liberty_suppressions.tcl
+foreach lib $cell_libs($corner) {
+  read_liberty $lib
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+read_db $build_dir/3_place.odb
+
+# constraints without driving cells
+# write_timing_model folds the clock port's driver into every arc, so the
+# partition's constraints are read with set_driving_cell turned off.
+rename set_driving_cell driving_cell_off
+proc set_driving_cell {args} {}
+read_sdc constraints/$level.sdc
+rename set_driving_cell {}
+rename driving_cell_off set_driving_cell
+
+source $rc_script
+estimate_parasitics -placement
+
+set views build/corsica_pb/abstracts
+file mkdir $views
+write_timing_model -library_name ${level}_$tag $views/${level}_$tag.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}

@@ -1,0 +1,78 @@
+# bank quadrants
+# Every bank faces the strip with its pin edge. Its outer side, where the
+# signal pins lie, stays on the die edge.
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set ordered {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+# The banks reach the die edge, which lies a fraction of a site beyond the
+# last row, so they are placed through the database rather than place_macro.
+proc place_partition {inst x y orientation} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  set box [$inst getBBox]
+  $inst setLocation [expr {2 * round($x * $units) - [$box xMin]}] [expr {2 * round($y * $units) - [$box yMin]}]
+  $inst setPlacementStatus FIRM
+}
+
+set banks [instances_of corsica_bank]
+if {[llength $banks] != 4} {
+  error "expected four instances of corsica_bank, found [llength $banks]"
+}
+set east_x [expr {$die_width - $bank_width}]
+set north_y [expr {$die_height - $bank_height}]
+set quadrants [list \
+  [list 0 $north_y R0] \
+  [list $east_x $north_y MY] \
+  [list 0 0 MX] \
+  [list $east_x 0 R180]]
+foreach bank $banks quadrant $quadrants {
+  lassign $quadrant x y orientation
+  place_partition $bank $x $y $orientation
+}
+
+# allocator
+# It sits at the middle of the strip, between the north banks' pin zones.
+set allocators [instances_of corsica_alloc]
+if {[llength $allocators] != 1} {
+  error "expected one instance of corsica_alloc, found [llength $allocators]"
+}
+set alloc_master [$db findMaster corsica_alloc]
+set alloc_width [microns [$alloc_master getWidth]]
+set alloc_height [microns [$alloc_master getHeight]]
+set alloc_x [expr {($die_width - $alloc_width) / 2}]
+set alloc_y [expr {$bank_height + ($strip_height - $alloc_height) / 2}]
+if {$alloc_height > $strip_height} {
+  error [format "corsica_alloc is %.1f um high and does not fit the %.1f um strip" $alloc_height $strip_height]
+}
+place_partition [lindex $allocators 0] $alloc_x $alloc_y R0
+
+# top routing over partitions
+# Only M6 and M7 cross a partition. The blockage stops short of the outline,
+# so the pins on the edge remain reachable through the abstract's own cutouts.
+set edge_margin 1.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set margin [expr {round($edge_margin * [$block getDbUnitsPerMicron])}]
+  foreach layer_name $partition_layers {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer_name] \
+      [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+      [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]
+  }
+  puts [format "%s %s at (%.3f, %.3f) %s" [$inst getName] [[$inst getMaster] getName] \
+    [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient]]
+}

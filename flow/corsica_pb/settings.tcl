@@ -1,0 +1,41 @@
+set design corsica_pb
+set macro_masters {}
+# The memories lie inside the partitions. Synthesis reads their views only
+# so that the partitions' RTL elaborates around them.
+set partition_macros {fakeram_256x128 fakeregfile_128x64}
+set partition_masters {corsica_bank corsica_alloc}
+
+# synthesis
+set clock_period 889
+
+# floorplan
+# The strip and the channel are the only rows of the top, so the die follows
+# from the bank outline and these two sizes.
+set strip_height 80.0
+set channel_width 10.0
+set partition_halo 1.0
+
+# routing layers
+# Partitions own M1 to M5 under their outline, the top routes up to M7.
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set partition_layers {M1 M2 M3 M4 M5}
+
+# pins
+set west_strip_layers {M4 M6}
+set bank_edge_layer M6
+set south_layer M7
+set channel_layer M5
+set pin_pitch_tracks 4
+
+# power grid
+set supply_pin_layer M5
+set strap_width 1.6
+set m8_pitch 25.0
+set m9_pitch 10.0
+
+# placement
+set place_density 0.55
+set egress_width 24.0
+set west_free_width 43.0
