@@ -65,11 +65,11 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # allocation loop
 # The loop runs through the top's arbiter and ingress control in one cycle.
-# The read set reaches the pins by 300 ps and a request by 500 ps, and
+# The read set reaches the pins by 300 ps and a request by 600 ps, and
 # available must leave by 530 ps. Shift mode holds the loop to the registered
 # budgets.
 set read_set_max 300
-set request_max 500
+set request_max 600
 set available_max [expr {$period - 530}]
 if {$mode eq "shift"} {
   set read_set_max $input_max

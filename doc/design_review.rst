@@ -87,3 +87,8 @@ The plan was reviewed against the statement of work by working concrete cases th
      - With the arbiter on the allocator's east side and ``available`` on its west edge, ``read_set[4]`` to ``available[0]`` crossed the block and missed by 23.6 ps at placement, with three gates and about 85 ps of wire.
      - The loop's three ports move to the allocator's west edge, and the egress holding buffers and the arbiter to its west side, beside the ingress lane control. The handles from the east edge reach the holding buffers through a registered path.
      - Placement of the allocator and of the top, and the flat timing script. Not yet run.
+   * - AR-3
+     - major
+     - At the first top-level placement ``request`` reached the allocator at 620 ps against the 500 ps budget, because ``ingress_valid`` arrives at 355 ps on the west edge and crosses about 140 um to the allocator (setup slack -93.6 ps).
+     - The allocator precomputes both outcomes of each lane's commit, so ``request`` only selects at its registers and may arrive at 600 ps. The ingress lane control is placed against the allocator's west side.
+     - Allocator timing at synthesis and placement with ``request`` at 600 ps, and placed timing of the top. Not yet run.

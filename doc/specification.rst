@@ -154,13 +154,13 @@ The allocation loop runs from the egress head registers through arbitration and 
      - 530 ps
      - AND with the flop-held ready flags, four-way rotating priority, OR
    * - ``request`` arrives
-     - 500 ps
-     - ``ingress_valid`` (355 ps) and the registered FIFO state
+     - 600 ps
+     - ``ingress_valid`` (355 ps at the west edge), about 140 um of wire, and the registered FIFO state
    * - commit ends
      - about 730 ps
      - Grant, pointer select and pop enable into the allocator's registers
 
-The three ports of the loop lie on the allocator's west edge. The egress holding buffers and the arbiter are placed against the allocator's west side, beside the ingress lane control, so that the loop does not cross the allocator. The handles reach the holding buffers from the east edge through a registered path, with 417 ps for about 290 um of repeated wire.
+The plan first gave ``request`` 500 ps. The first top-level placement showed that ``ingress_valid``, which arrives at 355 ps on the west edge, needs about 140 um of wire to reach the allocator, and ``request`` arrived at 620 ps. The allocator therefore computes every next state for both outcomes and lets ``request`` make only the last selection at its registers, which allows it to arrive at 600 ps. The three ports of the loop lie on the allocator's west edge. The egress holding buffers and the arbiter are placed against the allocator's west side, beside the ingress lane control, so that the loop does not cross the allocator. The handles reach the holding buffers from the east edge through a registered path, with 417 ps for about 290 um of repeated wire.
 
 Memories
 --------
@@ -309,7 +309,7 @@ Every path between the top and a partition starts and ends at a register, except
      - 300 ps in
      - loop, see above
    * - allocator ``request``
-     - 500 ps in
+     - 600 ps in
      - loop, see above
    * - allocator ``available``
      - 359 ps out (leaves by 530 ps)

@@ -33,7 +33,7 @@ input_ns = [0.0, 0.300]
 [[timing.port]]
 name = ["request*"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["available*"]
