@@ -59,7 +59,9 @@
       "+test=bad_free",
       "+test=reset_alone",
       "+test=reset_joint",
-      "+test=registers"
+      "+test=registers",
+      "+test=churn",
+      "+test=refill"
     ]
   },
   "spec": "doc/specification.rst",

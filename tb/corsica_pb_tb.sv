@@ -243,6 +243,7 @@ module corsica_pb_tb;
 
   pending_cell_t fifo [LANES][$];
   int last_bank [LANES];
+  handle_t last_handle [LANES];
   bit allocated [SUBBANKS][CELLS];
   int fresh [SUBBANKS];
   int free_count [SUBBANKS];
@@ -930,6 +931,7 @@ module corsica_pb_tb;
         end
         latency_histogram[latency < 7 ? latency : 7]++;
         stock_add(handle, cycle);
+        last_handle[lane] = handle;
       end else begin
         if (sure >= 0) begin
           fail($sformatf("lane %0d did not allocate in cycle %0d although sub-bank %0d was eligible (free count %0d)",
@@ -1748,6 +1750,174 @@ module corsica_pb_tb;
     audit();
   endtask
 
+  // reads by lane group
+  // The four egress lanes read the four members of one group together, so that
+  // every member frees a pointer in every cycle.
+  task automatic free_by_group(ref handle_t freed [LANES][$]);
+    for (int group = 0; group < LANES; group++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        while (stock[4 * lane + group].size() != 0) begin
+          handle_t handle;
+          handle = stock_take(4 * lane + group);
+          egress_plan[lane].push_back(handle);
+          freed[lane].push_back(handle);
+        end
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // reads in random order
+  task automatic free_at_random(ref handle_t freed [LANES][$]);
+    while (stock_total != 0) begin
+      int start;
+      int lane;
+      start = random_below(SUBBANKS);
+      lane = random_below(LANES);
+      for (int step = 0; step < SUBBANKS; step++) begin
+        if (stock[(start + step) % SUBBANKS].size() != 0) begin
+          handle_t handle;
+          handle = stock_take((start + step) % SUBBANKS);
+          egress_plan[lane].push_back(handle);
+          freed[lane].push_back(handle);
+          break;
+        end
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // second reads
+  // Each freed handle is read again, and so is the last address allocated in each
+  // group, in every member. All of them must count as bad frees.
+  task automatic read_again(ref handle_t freed [LANES][$]);
+    int bad_before [LANES];
+    int expected;
+    expected = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      bad_before[lane] = count_bad_free[lane];
+      expected += freed[lane].size() + BANKS;
+      while (freed[lane].size() != 0) begin
+        egress_plan[lane].push_back(freed[lane].pop_back());
+      end
+    end
+    for (int group = 0; group < LANES; group++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        egress_plan[bank].push_back({bank[1:0], group[1:0], last_handle[group][7:0]});
+      end
+    end
+    wait_quiet();
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected -= count_bad_free[lane] - bad_before[lane];
+    end
+    if (expected != 0) begin
+      fail($sformatf("%0d second reads found their pointer allocated", expected));
+    end
+    audit();
+  endtask
+
+  // groups filled to the last pointer
+  task automatic fill_groups();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < GROUP_CELLS; index++) begin
+        ingress_plan[lane].push_back(random_cell());
+      end
+    end
+    wait_quiet();
+    for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+      if (stock[subbank].size() != CELLS) begin
+        fail($sformatf("sub-bank %0d holds %0d handles when its group is full", subbank, stock[subbank].size()));
+      end
+    end
+    audit();
+  endtask
+
+  // pointer churn
+  task automatic test_churn();
+    handle_t freed [LANES][$];
+    power_up();
+
+    // fresh pointers in steps of 32
+    // Each step ends on a new block of 32 addresses, so the second reads of the
+    // last address cover every block.
+    for (int row = 0; row < 8; row++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int index = 0; index < 4 * 32; index++) begin
+          ingress_plan[lane].push_back(random_cell());
+        end
+      end
+      wait_quiet();
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (last_handle[lane][7:0] != 8'(32 * row + 31)) begin
+          fail($sformatf("lane %0d: last fresh handle %s after row %0d", lane, hex12(last_handle[lane]), row));
+        end
+      end
+      free_by_group(freed);
+      read_again(freed);
+    end
+
+    // reallocation of freed pointers
+    for (int round = 0; round < 3; round++) begin
+      fill_groups();
+      if (round == 1) begin
+        free_at_random(freed);
+      end else begin
+        free_by_group(freed);
+      end
+      read_again(freed);
+    end
+  endtask
+
+  // refills in irregular order
+  task automatic test_refill();
+    handle_t freed [LANES][$];
+    power_up();
+    fill_groups();
+    free_by_group(freed);
+    read_again(freed);
+
+    // one member allocating alone
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < GROUP_CELLS / 2; index++) begin
+        ingress_plan[lane].push_back(random_cell());
+      end
+    end
+    wait_quiet();
+    for (int group = 0; group < LANES; group++) begin
+      for (int member = 0; member < BANKS; member++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          for (int index = 0; index < 32 && bank != member; index++) begin
+            egress_plan[bank].push_back(stock_take(4 * bank + group));
+          end
+        end
+        run_cycles(2);
+        for (int index = 0; index < 24; index++) begin
+          ingress_plan[group].push_back(random_cell());
+        end
+        wait_quiet();
+      end
+    end
+    drain();
+    audit();
+
+    // random traffic near full
+    for (int round = 0; round < 6; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        ingress_rate[lane] = 100;
+      end
+      egress_mode = EGRESS_RANDOM;
+      egress_rate = 50 + random_below(51);
+      collision_rate = random_below(60);
+      read_age = 1 + random_below(40);
+      run_cycles(250);
+    end
+    drain();
+    audit();
+    fill_groups();
+    free_at_random(freed);
+    read_again(freed);
+  endtask
+
   // bad frees: never issued, twice on one cycle, read twice, held across a core reset
   task automatic test_bad_free();
     handle_t handle;
@@ -2161,6 +2331,14 @@ module corsica_pb_tb;
         cycle_limit = 4000;
         test_registers();
       end
+      "churn": begin
+        cycle_limit = 30000;
+        test_churn();
+      end
+      "refill": begin
+        cycle_limit = 20000;
+        test_refill();
+      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -2171,7 +2349,7 @@ module corsica_pb_tb;
   // time limit in case the clock or a wait stops advancing cycles
   initial begin
     #1;
-    #(period_ns * 8000.0);
+    #(period_ns * real'(cycle_limit + 4000));
     fail("watchdog: simulation time limit reached");
     finish_run();
   end
