@@ -160,7 +160,7 @@ The allocation loop runs from the egress head registers through arbitration and 
      - about 730 ps
      - Grant, pointer select and pop enable into the allocator's registers
 
-The plan first gave ``request`` 500 ps. The first top-level placement showed that ``ingress_valid``, which arrives at 355 ps on the west edge, needs about 140 um of wire to reach the allocator, and ``request`` arrived at 620 ps. The allocator therefore computes every next state for both outcomes and lets ``request`` make only the last selection at its registers, which allows it to arrive at 600 ps. The three ports of the loop lie on the allocator's west edge. The egress holding buffers and the arbiter are placed against the allocator's west side, beside the ingress lane control, so that the loop does not cross the allocator. The handles reach the holding buffers from the east edge through a registered path, with 417 ps for about 290 um of repeated wire.
+The plan first gave ``request`` 500 ps. The first top-level placement showed that ``ingress_valid``, which arrives at 355 ps on the west edge, needs about 140 um of wire to reach the allocator, and ``request`` arrived at 620 ps. The allocator therefore computes every next state of a pop from registers and the read set alone, and ``request`` only opens the clock gate of each sub-bank's head registers and the lane's command registers, which allows it to arrive at 600 ps. The three ports of the loop lie on the allocator's west edge. The egress holding buffers and the arbiter are placed against the allocator's west side, beside the ingress lane control, so that the loop does not cross the allocator. The handles reach the holding buffers from the east edge through a registered path, with 417 ps for about 290 um of repeated wire.
 
 Memories
 --------

@@ -26,7 +26,6 @@ module corsica_alloc_group
 
   logic [GROUP_SIZE-1:0] pointer_ready;
   logic [ADDRESS_BITS-1:0] head_pointer [GROUP_SIZE];
-  logic [GROUP_SIZE-1:0] pop;
   logic [GROUP_SIZE-1:0] allocated_valid;
   logic [LANES-1:0] member_bad_free [GROUP_SIZE];
   logic [FREE_COUNT_BITS-1:0] member_free_count [GROUP_SIZE];
@@ -48,7 +47,6 @@ module corsica_alloc_group
   assign eligible = pointer_ready & ~read_set;
   assign available = |eligible;
   assign commit = request && available;
-  assign pop = grant & {GROUP_SIZE{request}};
 
   corsica_alloc_arbiter #(
     .WIDTH (GROUP_SIZE)
@@ -112,7 +110,8 @@ module corsica_alloc_group
       .scan_en           (scan_en),
       .pointer_ready     (pointer_ready[member]),
       .head_pointer      (head_pointer[member]),
-      .pop               (pop[member]),
+      .granted           (grant[member]),
+      .request           (request),
       .allocated_valid   (allocated_valid[member]),
       .allocated_address (write_address),
       .free_valid        (free_valid),

@@ -10,7 +10,8 @@ module corsica_alloc_subbank
 
   output logic                          pointer_ready,
   output logic [ADDRESS_BITS-1:0]       head_pointer,
-  input  logic                          pop,
+  input  logic                          granted,
+  input  logic                          request,
 
   input  logic                          allocated_valid,
   input  logic [ADDRESS_BITS-1:0]       allocated_address,
@@ -249,6 +250,8 @@ module corsica_alloc_subbank
   free_word_t slot_word [2];
   logic [POINTER_INDEX_BITS-1:0] slot_last [2];
   logic [1:0] slot_valid;
+  logic [1:0] slot_filled;
+  logic [1:0] slot_emptied;
   logic head_slot;
   logic [POINTER_INDEX_BITS-1:0] head_index;
   logic pointer_ready_q;
@@ -327,20 +330,14 @@ module corsica_alloc_subbank
   end
 
   // head candidates
-  // Both candidates come from flops and the landing word. The late pop only
-  // picks one of them.
   logic head_continues;
   logic [POINTER_INDEX_BITS-1:0] next_index;
-  logic [ADDRESS_BITS-1:0] hold_pointer;
-  logic hold_ready;
   logic [ADDRESS_BITS-1:0] popped_pointer;
   logic [ADDRESS_BITS-1:0] slot_pointer [2];
   logic popped_ready;
 
   assign head_continues = head_index != slot_last[head_slot];
   assign next_index = head_index + 1'b1;
-  assign hold_pointer = pointer_ready_q ? head_pointer_q : arrival_word[0];
-  assign hold_ready = pointer_ready_q || arrival;
   assign popped_ready = head_continues || slot_valid[!head_slot] || arrival;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_popped
@@ -361,38 +358,58 @@ module corsica_alloc_subbank
   assign popped_pointer = ({ADDRESS_BITS{!head_continues && !slot_valid[!head_slot]}} & arrival_word[0]) | slot_pointer[0] | slot_pointer[1];
 
   // prefetch control
-  logic word_done;
-  logic [1:0] slot_valid_next;
+  // Every register that a pop changes sits behind the head clock gate, so the
+  // late request drives only that gate's enable. The gate is also open while no
+  // pointer is ready, since no pop can happen then. A slot is valid while its
+  // fill and empty toggles differ, so arrivals need no pop term.
+  logic [1:0] slot_retire;
+  logic head_enable;
+  logic head_clk;
 
-  assign word_done = pop && !head_continues;
+  assign slot_valid = slot_filled ^ slot_emptied;
 
   always_comb begin
-    slot_valid_next = slot_valid;
-    if (word_done) begin
-      slot_valid_next[head_slot] = 1'b0;
-    end
-    if (arrival) begin
-      slot_valid_next[arrival_slot] = 1'b1;
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_retire[slot] = !head_continues && head_slot == 1'(slot);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot_valid <= '0;
+      slot_filled <= '0;
+    end else if (arrival) begin
+      slot_filled[arrival_slot] <= !slot_filled[arrival_slot];
+    end
+  end
+
+  assign head_enable = reset || !pointer_ready_q || (request && granted);
+
+  corsica_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_enable),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (reset) begin
+      slot_emptied <= '0;
       head_slot <= 1'b0;
       head_index <= '0;
       pointer_ready_q <= 1'b0;
-    end else begin
-      slot_valid <= slot_valid_next;
-      if (word_done) begin
+    end else if (pointer_ready_q) begin
+      slot_emptied <= slot_emptied ^ slot_retire;
+      if (head_continues) begin
+        head_index <= next_index;
+      end else begin
         head_slot <= !head_slot;
         head_index <= '0;
-      end else if (pop) begin
-        head_index <= next_index;
       end
-      pointer_ready_q <= pop ? popped_ready : hold_ready;
+      pointer_ready_q <= popped_ready;
+    end else begin
+      pointer_ready_q <= arrival;
     end
-    head_pointer_q <= pop ? popped_pointer : hold_pointer;
+    head_pointer_q <= pointer_ready_q ? popped_pointer : arrival_word[0];
   end
 
   assign pointer_ready = pointer_ready_q;
@@ -457,7 +474,8 @@ module corsica_alloc_subbank
   prefetch_overflow: assert property (@(posedge clk) disable iff (reset) !arrival || free_slot);
   prefetch_ready: assert property (@(posedge clk) disable iff (reset) pointer_ready_q == slot_valid[head_slot]);
   prefetch_order: assert property (@(posedge clk) disable iff (reset) !slot_valid[!head_slot] || slot_valid[head_slot]);
-  pop_when_ready: assert property (@(posedge clk) disable iff (reset) !pop || pointer_ready_q);
+  grant_when_ready: assert property (@(posedge clk) disable iff (reset) !granted || pointer_ready_q);
+  arrival_into_empty: assert property (@(posedge clk) disable iff (reset) !arrival || !slot_valid[arrival_slot]);
   gather_overflow: assert property (@(posedge clk) disable iff (reset) !push || gather_count[push_word] < WORD_COUNT_BITS'(POINTERS_PER_WORD));
   gather_order: assert property (@(posedge clk) disable iff (reset) gather_count[!gather_head] == '0 || gather_head_full);
   queue_overflow: assert property (@(posedge clk) disable iff (reset) !write_grant || (write_request && queue_words < (QUEUE_SLOT_BITS+1)'(WORDS_PER_SUBBANK)));
