@@ -71,7 +71,7 @@ Lane ``i`` (0 to 3) occupies bits ``256i+255:256i`` of each data bus and bits ``
    * - ``read_data[1023:0]``
      - out
      - ``clk``
-     - Cell read back, zero while ``read_valid`` is low
+     - Cell read back, zero while ``read_valid`` is low (except early in a core reset)
    * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
      - in, out, in
      - ``axi_clk``
@@ -246,7 +246,7 @@ After power-up, both resets must be asserted together for at least their minimum
 
 Timing of the core reset, counting the rising edges of ``clk`` at which ``rst_n`` is sampled:
 
-* From the second edge at which ``rst_n`` is low, ``ingress_ready``, ``egress_ready``, ``handle_valid`` and ``read_valid`` are low.
+* From the second edge at which ``rst_n`` is low, ``ingress_ready``, ``egress_ready``, ``handle_valid`` and ``read_valid`` are low. ``read_data`` may still carry a cell in the three cycles that follow that edge, and is zero from the third edge after it while ``read_valid`` is low.
 * They stay low until the second edge at which ``rst_n`` is high. The ready outputs may rise from the third such edge on. A cell or handle can be accepted in the first cycle in which ``ingress_ready`` or ``egress_ready`` is high again.
 
 Timing of the register-bus reset, counting the rising edges of ``axi_clk`` at which ``axi_rst_n`` is sampled:

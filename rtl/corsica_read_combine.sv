@@ -57,7 +57,7 @@ module corsica_read_combine (
       data_q <= west_data[CELL_BITS*l +: CELL_BITS] | east_data[CELL_BITS*l +: CELL_BITS];
     end
 
-    assign read_data[CELL_BITS*l +: CELL_BITS] = data_q & {CELL_BITS{reset_n}};
+    assign read_data[CELL_BITS*l +: CELL_BITS] = data_q;
   end
 
   assign read_valid = read_valid_q & {LANES{reset_n}};

@@ -759,12 +759,16 @@ module corsica_pb_tb;
 
   // port checks of every cycle
   task automatic check_outputs();
+    bit read_data_held;
     if (!core_armed) begin
       return;
     end
     if ($isunknown({ingress_ready, egress_ready, handle_valid, read_valid, axi_clk_phase})) begin
       fail("unknown value on a control output");
     end
+
+    // read_data may still carry a cell in the first three cycles of a core reset
+    read_data_held = cycle - core_first_forced < 3;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!handle_valid[lane] && handle_id[12 * lane +: 12] != 0) begin
         fail($sformatf("handle_id of lane %0d is %s while handle_valid is low", lane, hex12(handle_id[12 * lane +: 12])));
@@ -772,7 +776,7 @@ module corsica_pb_tb;
       if (handle_valid[lane] && handle_id[12 * lane + 8 +: 2] != lane[1:0]) begin
         fail($sformatf("handle %s on lane %0d names lane group %0d", hex12(handle_id[12 * lane +: 12]), lane, handle_id[12 * lane + 8 +: 2]));
       end
-      if (!read_valid[lane] && read_data[256 * lane +: 256] != 0) begin
+      if (!read_valid[lane] && !read_data_held && read_data[256 * lane +: 256] != 0) begin
         fail($sformatf("read_data of lane %0d is not zero while read_valid is low", lane));
       end
     end
