@@ -10,15 +10,29 @@ export TMPDIR ?= /tmp
 COMMON = flow/common/settings.tcl flow/common/open.tcl
 run_openroad = LEVEL=$(1) $(OPENROAD) -no_init -no_splash -exit -log $(2).log $(3)
 
-.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-check
-.PHONY: alloc-synth alloc-floorplan alloc-global-place alloc-place alloc-check
-.PHONY: ci-flow check-floorplan-fails bank-image alloc-image
+# stage inputs by content
+# Each stage depends on a list of its inputs' hashes, which is rewritten only
+# when a hash changes, so a file that is only touched reruns nothing.
+hash_inputs = @mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.tmp && \
+  { cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@; }
+
+.PHONY: FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-grt bank-route bank-final
+.PHONY: alloc-synth alloc-floorplan alloc-global-place alloc-place alloc-cts alloc-grt alloc-route alloc-final
+.PHONY: bank-check alloc-check bank-image alloc-image ci-flow check-floorplan-fails
 
 # bank partition
 bank-synth: build/corsica_bank/1_synth.v
 bank-floorplan: build/corsica_bank/2_floorplan.odb
 bank-global-place: build/corsica_bank/3_1_global_place.odb
 bank-place: build/corsica_bank/3_place.odb
+bank-cts: build/corsica_bank/4_cts.odb
+bank-grt: build/corsica_bank/5_1_grt.odb
+bank-route: build/corsica_bank/5_2_route.odb
+bank-final: build/corsica_bank/6_final.gds
 bank-image: build/corsica_bank/3_place.png
 bank-check: build/corsica_bank/3_place.odb
 	LEVEL=corsica_bank $(OPENROAD) -python -exit scripts/check_floorplan.py $<
@@ -28,24 +42,66 @@ alloc-synth: build/corsica_alloc/1_synth.v
 alloc-floorplan: build/corsica_alloc/2_floorplan.odb
 alloc-global-place: build/corsica_alloc/3_1_global_place.odb
 alloc-place: build/corsica_alloc/3_place.odb
+alloc-cts: build/corsica_alloc/4_cts.odb
+alloc-grt: build/corsica_alloc/5_1_grt.odb
+alloc-route: build/corsica_alloc/5_2_route.odb
+alloc-final: build/corsica_alloc/6_final.gds
 alloc-image: build/corsica_alloc/3_place.png
 alloc-check: build/corsica_alloc/3_place.odb
 	LEVEL=corsica_alloc $(OPENROAD) -python -exit scripts/check_floorplan.py $<
 
 # stages
-build/%/1_synth.v: $(RTL_FILES) flow/common/synth.tcl flow/common/settings.tcl flow/%/settings.tcl
-	@mkdir -p $(@D)
+build/%/1_synth.sha256: $(RTL_FILES) flow/common/synth.tcl flow/common/settings.tcl flow/%/settings.tcl FORCE
+	$(hash_inputs)
+build/%/1_synth.v: build/%/1_synth.sha256
 	LEVEL=$* $(YOSYS) -q -l $(@D)/1_synth.log -c flow/common/synth.tcl
 
-build/%/2_floorplan.odb: build/%/1_synth.v constraints/%.sdc $(COMMON) flow/common/floorplan.tcl \
-  flow/common/scan_swap.tcl flow/%/settings.tcl flow/%/macros.tcl flow/%/pins.tcl flow/%/grid.tcl
+build/%/2_floorplan.sha256: build/%/1_synth.v constraints/%.sdc $(COMMON) flow/common/floorplan.tcl \
+  flow/common/scan_swap.tcl flow/%/settings.tcl flow/%/macros.tcl flow/%/pins.tcl flow/%/grid.tcl FORCE
+	$(hash_inputs)
+build/%/2_floorplan.odb: build/%/2_floorplan.sha256
 	$(call run_openroad,$*,$(@D)/2_floorplan,flow/common/floorplan.tcl)
 
-build/%/3_1_global_place.odb: build/%/2_floorplan.odb flow/common/global_place.tcl flow/common/scan_stitch.tcl
+build/%/3_1_global_place.sha256: build/%/2_floorplan.odb constraints/%.sdc $(COMMON) flow/%/settings.tcl \
+  flow/common/global_place.tcl flow/common/loop_region.tcl flow/common/scan_stitch.tcl FORCE
+	$(hash_inputs)
+build/%/3_1_global_place.odb: build/%/3_1_global_place.sha256
 	$(call run_openroad,$*,$(@D)/3_1_global_place,flow/common/global_place.tcl)
 
-build/%/3_place.odb: build/%/3_1_global_place.odb flow/common/place.tcl flow/common/report.tcl
+build/%/3_place.sha256: build/%/3_1_global_place.odb constraints/%.sdc $(COMMON) flow/%/settings.tcl \
+  flow/common/place.tcl flow/common/report.tcl FORCE
+	$(hash_inputs)
+build/%/3_place.odb: build/%/3_place.sha256
 	$(call run_openroad,$*,$(@D)/3_place,flow/common/place.tcl)
+
+build/%/4_cts.sha256: build/%/3_place.odb constraints/%.sdc $(COMMON) flow/%/settings.tcl \
+  flow/common/cts.tcl flow/common/clock_report.tcl FORCE
+	$(hash_inputs)
+build/%/4_cts.odb: build/%/4_cts.sha256
+	$(call run_openroad,$*,$(@D)/4_cts,flow/common/cts.tcl)
+
+build/%/5_1_grt.sha256: build/%/4_cts.odb constraints/%.sdc $(COMMON) flow/%/settings.tcl \
+  flow/common/global_route.tcl FORCE
+	$(hash_inputs)
+# The stage saves its pictures, which need the display that xvfb-run provides.
+build/%/5_1_grt.odb: build/%/5_1_grt.sha256
+	LEVEL=$* xvfb-run -a $(OPENROAD) -no_init -no_splash -exit -log $(@D)/5_1_grt.log flow/common/global_route.tcl
+
+build/%/5_2_route.sha256: build/%/5_1_grt.odb constraints/%.sdc $(COMMON) flow/%/settings.tcl \
+  flow/common/detail_route.tcl FORCE
+	$(hash_inputs)
+build/%/5_2_route.odb: build/%/5_2_route.sha256
+	$(call run_openroad,$*,$(@D)/5_2_route,flow/common/detail_route.tcl)
+
+build/%/6_final.sha256: build/%/5_2_route.odb constraints/%.sdc $(COMMON) flow/%/settings.tcl \
+  flow/common/final.tcl FORCE
+	$(hash_inputs)
+build/%/6_final.odb: build/%/6_final.sha256
+	$(call run_openroad,$*,$(@D)/6_final,flow/common/final.tcl)
+
+# The fakeregfile views carry no layout, so the merge lets them stay empty.
+build/%/6_final.gds: build/%/6_final.odb flow/common/stream_gds.sh
+	LEVEL=$* flow/common/stream_gds.sh $< $@
 
 # layout pictures
 # save_image needs a display, which xvfb-run provides.

@@ -12,6 +12,7 @@ SETTINGS = [
     "macro_halo", "macro_channel", "pin_layers", "pin_sides", "max_routing_layer",
     "min_routing_layer", "supply_pin_layer", "scan_chains", "scan_master",
 ]
+ZONE_SETTINGS = ["pin_span", "clock_pin_x", "loop_pins", "loop_pin_window"]
 PASS_THROUGH = ("BUF", "INV", "HB")
 
 
@@ -19,6 +20,8 @@ def read_settings(level):
     script = "source flow/common/settings.tcl\nsource flow/%s/settings.tcl\n" % level
     for name in SETTINGS:
         script += 'puts "%s\\t[list {*}$%s]"\n' % (name, name)
+    for name in ZONE_SETTINGS:
+        script += 'if {[info exists %s]} {puts "%s\\t[list {*}$%s]"}\n' % (name, name, name)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
     settings = {}
     for line in result.stdout.splitlines():
@@ -164,30 +167,89 @@ def check_pins(checker, block, settings, tech):
                   "every signal pin on its edge, on %s" % " ".join(sorted(layers)))
 
 
-def trace_chain(block, chain, scan_family):
-    net = block.findBTerm("scan_in[%d]" % chain).getNet()
-    end = block.findBTerm("scan_out[%d]" % chain)
-    flops = []
+def along_edge(box, side, microns):
+    if side in ("south", "north"):
+        return microns(box.xMin() + box.xMax()) / 2
+    return microns(box.yMin() + box.yMax()) / 2
+
+
+def check_pin_zones(checker, block, settings, microns):
+    die = block.getDieArea()
+    signal = [bterm for bterm in block.getBTerms()
+              if bterm.getSigType() not in ("POWER", "GROUND") and bterm.getBPins()]
+    if "pin_span" in settings:
+        start, end = [float(value) for value in tcl_list(settings["pin_span"])]
+        outside = []
+        for bterm in signal:
+            if bterm.getName() == "clk":
+                continue
+            box = bterm.getBPins()[0].getBoxes()[0]
+            position = along_edge(box, side_of(box, die, 2), microns)
+            if not start <= position <= end:
+                outside.append("%s at %.2f um" % (bterm.getName(), position))
+        checker.check("pin zone", not outside, "; ".join(outside[:5]) or
+                      "%d signal pins within %.1f to %.1f um" % (len(signal) - 1, start, end))
+        clock = block.findBTerm("clk").getBPins()[0].getBoxes()[0]
+        position = along_edge(clock, side_of(clock, die, 2), microns)
+        target = float(settings["clock_pin_x"])
+        checker.check("clock pin", abs(position - target) < 0.1,
+                      "clk at %.2f um, settings %.2f um" % (position, target))
+    if "loop_pins" in settings:
+        patterns = tcl_list(settings["loop_pins"])
+        window = float(settings["loop_pin_window"])
+        middle = microns(die.yMin() + die.yMax()) / 2
+        loop = [bterm for bterm in signal
+                if any(fnmatch.fnmatchcase(bterm.getName(), pattern) for pattern in patterns)]
+        wrong = []
+        for bterm in loop:
+            box = bterm.getBPins()[0].getBoxes()[0]
+            side = side_of(box, die, 2)
+            position = along_edge(box, side, microns)
+            if side != "west" or abs(position - middle) > window / 2:
+                wrong.append("%s on %s at %.2f um" % (bterm.getName(), side, position))
+        checker.check("loop pins", loop and not wrong, "; ".join(wrong[:5]) or
+                      "%d loop pins on the west edge within %.1f um of its middle" % (len(loop), window / 2))
+
+
+def next_on_chain(net, end_net, scan_family):
+    # Repair can buffer a flop's output for its functional loads and its scan
+    # load apart, so every buffer and inverter behind the net is searched.
+    queue = [net]
     seen = set()
-    while net is not None:
-        if end.getNet() is not None and net.getId() == end.getNet().getId():
-            return flops, None
+    while queue:
+        net = queue.pop(0)
         if net.getId() in seen:
-            return flops, "loop at %s" % net.getName()
+            continue
         seen.add(net.getId())
-        following = None
+        if end_net is not None and net.getId() == end_net.getId():
+            return None, True
         for iterm in net.getITerms():
             inst = iterm.getInst()
             master = inst.getMaster().getName()
             if master.startswith(scan_family) and iterm.getMTerm().getName() == "SI":
-                flops.append(inst.getName())
-                following = inst.findITerm("QN").getNet()
-                break
+                return inst, False
             if master.startswith(PASS_THROUGH) and iterm.isInputSignal():
-                outputs = [term for term in inst.getITerms() if term.isOutputSignal()]
-                following = outputs[0].getNet()
-                break
-        net = following
+                queue.extend(term.getNet() for term in inst.getITerms()
+                             if term.isOutputSignal() and term.getNet() is not None)
+    return None, False
+
+
+def trace_chain(block, chain, scan_family):
+    net = block.findBTerm("scan_in[%d]" % chain).getNet()
+    end_net = block.findBTerm("scan_out[%d]" % chain).getNet()
+    flops = []
+    seen = set()
+    while net is not None:
+        flop, ended = next_on_chain(net, end_net, scan_family)
+        if ended:
+            return flops, None
+        if flop is None:
+            break
+        if flop.getName() in seen:
+            return flops, "loop at %s" % flop.getName()
+        seen.add(flop.getName())
+        flops.append(flop.getName())
+        net = flop.findITerm("QN").getNet()
     return flops, "ends after %d flops" % len(flops)
 
 
@@ -257,6 +319,7 @@ def main():
     check_utilization(checker, block, settings, microns)
     check_macros(checker, block, settings, microns)
     check_pins(checker, block, settings, tech)
+    check_pin_zones(checker, block, settings, microns)
     check_scan(checker, block, settings)
     check_layers(checker, block, settings, tech, level)
     print("%d passed, %d failed" % (checker.passed, checker.failed))

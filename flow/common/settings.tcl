@@ -57,6 +57,29 @@ set scan_master SDFHx1
 # clock gate enables, which reach thousands of flops.
 set max_fanout 24
 
+# clock tree
+# The macros hang on a branch of their own that reaches them this far ahead
+# of the mean register arrival.
+set clock_root_buffer BUFx12_ASAP7_75t_$primary_suffix
+set clock_buffers [list BUFx4_ASAP7_75t_$primary_suffix BUFx8_ASAP7_75t_$primary_suffix BUFx12_ASAP7_75t_$primary_suffix]
+# Large leaf clusters keep the trees under the clock gates shallow.
+set clock_tree_options {-sink_clustering_size 30 -sink_clustering_max_diameter 60}
+set macro_clock_buffer BUFx4_ASAP7_75t_$primary_suffix
+set macro_clock_lead 60.0
+set hold_margin 10.0
+
+# global route
+# The bank's channels carry each macro pair's nets on M3 and M5 alone, so the
+# vertical layers keep three quarters of their tracks.
+set routing_adjustments {M2 0.5 M3 0.25 M4 0.4 M5 0.25}
+
+# fill
+set fill_cells {}
+foreach vt $vt_flavors {
+  set suffix [dict get $vt_suffix $vt]
+  lappend fill_cells FILLERxp5_ASAP7_75t_$suffix FILLER_ASAP7_75t_$suffix
+}
+
 # rows and taps
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_$primary_suffix

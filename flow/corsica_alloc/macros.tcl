@@ -1,9 +1,9 @@
 # free-list macros
-# Frees arrive on the east edge and allocations leave on the west edge, and
-# every lane group's macro lies between its gather buffers and its prefetch
-# buffers. The four macros therefore stand at the middle of the north edge,
-# as two facing pairs (the west one of each mirrored) whose pins share a
-# channel, with the clock pin between the pairs.
+# Every lane group's macro serves its own prefetch and gather buffers, which
+# the placer spreads between the west pins and the macros. The four macros
+# stand at the middle of the north edge as two facing pairs (the west one of
+# each mirrored) whose pins share a channel, with the clock pin between the
+# pairs.
 set groups {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -6,8 +6,9 @@ set clock_period 889
 
 # floorplan
 # At the measured synthesized area the plan's 140 x 64 um outline comes to
-# 89% utilization, so the height follows the 56% target.
-set die_area {0 0 140 100}
+# 89% utilization. The 56% target needs about 13,400 um2, which the strip
+# holds at 156 x 86 um once it is 100 um high.
+set die_area {0 0 156 86}
 set core_margin 1.08
 set target_utilization 0.56
 set max_utilization 0.66
@@ -20,17 +21,22 @@ set max_routing_layer M5
 set min_clock_layer M4
 
 # pins
-# Allocations leave on the west edge toward the ingress lanes, frees and the
-# read set come in on the east edge from the egress side, and the clock pin
-# sits at the middle of the north edge under the root of the tree.
+# The egress holding buffers, the arbiter and the ingress lane control stand
+# against the west side, so the allocation loop (read set, request and
+# available) keeps its pins together at the middle of the west edge, with the
+# frees and the write commands beside them. Free counts and bad frees go east
+# to the register block. The clock pin sits at the middle of the north edge
+# under the root of the tree.
 set edge_pin_layer M4
 set clock_pin_layer M5
 set pin_layers [list $edge_pin_layer $clock_pin_layer]
 set pin_sides {
   clk north
-  read_set* east free_valid* east free_handle* east free_error* east free_count* east
+  free_error* east free_count* east
   * west
 }
+set loop_pins {read_set* request* available*}
+set loop_pin_window 10.0
 set pin_depth 0.2
 set pin_pitch_tracks 4
 
@@ -44,5 +50,7 @@ set strap_pitch 2.976
 set scan_chains 8
 
 # placement
+# The loop's gates are set out in a box of this width and height at its pins.
+set loop_region {12.0 20.0}
 set buffer_ports 1
 set place_density 0.70

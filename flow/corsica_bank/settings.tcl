@@ -21,10 +21,11 @@ set min_clock_layer M4
 
 # pins
 # Signal pins run along the strip-facing (south) edge from its outer (west)
-# end, and the clock pin sits at the middle of that edge.
+# end and stop 5 um short of the allocator's outline at the top, and the
+# clock pin sits at the middle of that edge.
 set pin_layers {M3 M5}
 set pin_sides {* south}
-set pin_span {1.0 143.0}
+set pin_span {1.0 130.0}
 set pin_depth 0.2
 set clock_pin_x 104.0
 set clock_pin_clearance 1.0

@@ -1,0 +1,164 @@
+source flow/common/open.tcl
+
+read_db $build_dir/3_place.odb
+read_constraints
+set_layers
+set_dont_use $dont_use_repair
+set_max_fanout $max_fanout [current_design]
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on M5
+# at 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+# macros off the register tree
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clock_pins $iterm
+  }
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+
+# register tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets {*}$clock_tree_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc clock_arrivals {property} {
+  global macro_masters
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] ni $macro_masters} {
+      lappend arrivals [get_property $pin $property]
+    }
+  }
+  return $arrivals
+}
+
+proc macro_arrival {} {
+  global macro_clock_pins
+  set arrivals {}
+  foreach iterm $macro_clock_pins {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend arrivals [get_property [get_pins $name] arrival_max_rise]
+  }
+  return [mean $arrivals]
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# macro branch
+# A buffer at each macro clock pin, fed from a chain of root buffers that
+# starts at the clock pin. The chain grows until the macros lead the mean
+# register arrival by macro_clock_lead.
+set leaf_master [$db findMaster $macro_clock_buffer]
+set chain_master [$db findMaster $clock_root_buffer]
+set heads {}
+set leaf_x {}
+set leaf_y {}
+set index 0
+foreach iterm $macro_clock_pins {
+  set buffer [odb::dbInst_create $block $leaf_master clk_macro_leaf_$index]
+  set net [odb::dbNet_create $block clk_macro_leaf_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  [$buffer findITerm A] connect $clock_net
+  lassign [center [$iterm getBBox]] x y
+  $buffer setLocation $x [expr {$y - [dbu 1.0]}]
+  $buffer setPlacementStatus PLACED
+  lappend heads $buffer
+  lappend leaf_x $x
+  lappend leaf_y $y
+  incr index
+}
+
+set register_mean [mean [clock_arrivals arrival_max_rise]]
+lassign [center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] port_x port_y
+set leaf_center_x [mean $leaf_x]
+set leaf_center_y [mean $leaf_y]
+set chain {}
+set lead [expr {2 * $macro_clock_lead}]
+set step 0.0
+while {[llength $chain] == 0 || ($lead > $macro_clock_lead + $step / 2 && [llength $chain] < 12)} {
+  set stage [llength $chain]
+  set buffer [odb::dbInst_create $block $chain_master clk_macro_chain_$stage]
+  set net [odb::dbNet_create $block clk_macro_chain_$stage]
+  $net setSigType CLOCK
+  foreach head $heads {
+    set input [$head findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  set heads [list $buffer]
+  set chain [linsert $chain 0 $buffer]
+
+  # the first at the clock pin, the rest evenly toward the leaf buffers
+  set count [llength $chain]
+  for {set k 0} {$k < $count} {incr k} {
+    set fraction [expr {double($k) / $count}]
+    [lindex $chain $k] setLocation [expr {round($port_x + $fraction * ($leaf_center_x - $port_x))}] \
+      [expr {round($port_y + $fraction * ($leaf_center_y - $port_y))}]
+    [lindex $chain $k] setPlacementStatus PLACED
+  }
+
+  estimate_parasitics -placement
+  set previous $lead
+  set lead [expr {$register_mean - [macro_arrival]}]
+  set step [expr {max(5.0, $previous - $lead)}]
+  puts [format "macro branch: lead %.1f ps with %d chain buffers, registers at %.1f ps" $lead $count $register_mean]
+}
+detailed_placement
+
+# constraints against the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# timing repair
+repair_timing -setup -repair_tns 100
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold $inst 1
+}
+# The HB delay cells, kept out of the other repairs, serve hold. A hold
+# repair that runs out of buffers leaves its misses to the report.
+unset_dont_use {HB*}
+if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+  puts "hold repair stopped: $message"
+}
+set hold_buffers 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold $inst]} {
+    set master [$inst getMaster]
+    incr hold_buffers
+    set hold_area [expr {$hold_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies of new cells
+global_connect
+
+estimate_parasitics -placement
+
+write_db $build_dir/4_cts.odb
+source flow/common/clock_report.tcl
+finish_stage cts

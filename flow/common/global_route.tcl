@@ -1,0 +1,49 @@
+source flow/common/open.tcl
+
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set block [ord::get_db_block]
+
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+# Congestion is allowed here so that the stage always reports it. Detailed
+# routing refuses a database with overflow.
+utl::teeStringBegin
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $build_dir/5_1_grt_congestion.rpt
+set messages [utl::teeStringEnd]
+if {![regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
+  error "global route: no overflow total in the router's report"
+}
+
+write_db $build_dir/5_1_grt.odb
+
+# timing on the routes' parasitics
+estimate_parasitics -global_routing
+set report_file $build_dir/5_1_grt_timing.rpt
+set channel [open $report_file w]
+foreach corner $corners {
+  puts $channel [format "%s: setup worst %.1f ps, tns %.1f ps; hold worst %.1f ps, tns %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+close $channel
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -corner slow -digits 1 >> $report_file
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -corner fast -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -violators >> $report_file
+
+# pictures
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} $build_dir/5_1_grt.png
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} -display_option {{Heat Maps/Routing Congestion} true} \
+  $build_dir/5_1_grt_congestion.png
+
+puts [format "grt %s: overflow %d" $design $overflow]
+puts [read [open $report_file] 400]
+finish_stage global_route
