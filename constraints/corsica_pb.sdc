@@ -45,44 +45,54 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# In shift mode the tester drives and samples every port at 100 MHz and
+# takes 40% of the period each way, so the functional budgets give way to it.
+set tester_budget [expr {0.4 * $period}]
+proc budget {value} {
+  global mode tester_budget
+  if {$mode eq "shift"} {
+    return $tester_budget
+  }
+  return $value
+}
+
 # ingress lanes and handle return
-set_input_delay {*}$outside -max 355 [get_ports {ingress_valid* ingress_data*}]
+set_input_delay {*}$outside -max [budget 355] [get_ports {ingress_valid* ingress_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {ingress_valid* ingress_data*}]
-set_output_delay {*}$outside -max 355 [get_ports ingress_ready*]
+set_output_delay {*}$outside -max [budget 355] [get_ports ingress_ready*]
 set_output_delay {*}$outside -min 0 [get_ports ingress_ready*]
-set_output_delay {*}$outside -max 400 [get_ports {handle_valid* handle_id*}]
+set_output_delay {*}$outside -max [budget 400] [get_ports {handle_valid* handle_id*}]
 set_output_delay {*}$outside -min 0 [get_ports {handle_valid* handle_id*}]
 
 # egress lanes and read data
-set_input_delay {*}$outside -max 445 [get_ports {egress_valid* egress_handle*}]
+set_input_delay {*}$outside -max [budget 445] [get_ports {egress_valid* egress_handle*}]
 set_input_delay {*}$outside -min 0 [get_ports {egress_valid* egress_handle*}]
-set_output_delay {*}$outside -max 355 [get_ports egress_ready*]
+set_output_delay {*}$outside -max [budget 355] [get_ports egress_ready*]
 set_output_delay {*}$outside -min 0 [get_ports egress_ready*]
-set_output_delay {*}$outside -max 355 [get_ports {read_valid* read_data*}]
+set_output_delay {*}$outside -max [budget 355] [get_ports {read_valid* read_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {read_valid* read_data*}]
 
 # clock phase
 # The register-bus master decides within one core cycle whether to sample,
 # so the phase has the budget of the other core outputs.
-set_output_delay {*}$outside -max 355 [get_ports axi_clk_phase]
+set_output_delay {*}$outside -max [budget 355] [get_ports axi_clk_phase]
 set_output_delay {*}$outside -min 0 [get_ports axi_clk_phase]
 
 # register bus
 set bus_outside [at_mean_arrival axi_clk]
 set bus_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
 set bus_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
-set_input_delay {*}$bus_outside -max 890 $bus_inputs
+set_input_delay {*}$bus_outside -max [budget 890] $bus_inputs
 set_input_delay {*}$bus_outside -min 0 $bus_inputs
-set_output_delay {*}$bus_outside -max 890 $bus_outputs
+set_output_delay {*}$bus_outside -max [budget 890] $bus_outputs
 set_output_delay {*}$bus_outside -min 0 $bus_outputs
 
 # scan
-# The tester takes 40% of the period each way, which at the core rate is
-# the budget of the other core ports.
-set scan_budget [expr {0.4 * $period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
+# The tester's budget holds in both modes. At the core rate it is the
+# budget of the other core ports.
+set_input_delay {*}$outside -max $tester_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -max $tester_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # In the flow scan_en is timed at the core rate, although it only changes
 # between shift and capture at the tester's 100 MHz. It gets the ten core

@@ -6,9 +6,17 @@ source flow/$level/settings.tcl
 # One corner a session: with several loaded, every view gets the slow
 # clock-to-output.
 set corner $::env(ABSTRACT_CORNER)
-set tag [dict get $corner_tag $corner]
+# The flow times slow and fast only. Sign-off also reads a typical view,
+# from the kit's TT libraries of the same cells.
+if {$corner eq "typical"} {
+  set tag TT
+  set libs [string map {_SS_ _TT_} $cell_libs(slow)]
+} else {
+  set tag [dict get $corner_tag $corner]
+  set libs $cell_libs($corner)
+}
 source $platform_dir/liberty_suppressions.tcl
-foreach lib $cell_libs($corner) {
+foreach lib $libs {
   read_liberty $lib
 }
 foreach macro $macro_masters {

@@ -13,7 +13,12 @@ set_max_fanout $max_fanout [current_design]
 set block [ord::get_db_block]
 source flow/$level/regions.tcl
 
-global_placement -density $place_density -timing_driven -routability_driven
+# With the registers held in their boxes the first overflow is already low,
+# so the timing-driven passes start later, on a placement that has spread.
+# Started at once, the repeaters planned on the initial placement crashed
+# the resizer (RSZ-2008).
+global_placement -density $place_density -timing_driven -routability_driven \
+  -timing_driven_net_reweight_overflow {40 20}
 
 # The regions act as guides: they are dropped once the registers stand in
 # their boxes, so that legalization and repair may put other cells there.

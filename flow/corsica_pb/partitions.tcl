@@ -43,19 +43,13 @@ foreach bank $banks quadrant $quadrants {
 }
 
 # allocator
-# It sits at the middle of the strip, between the north banks' pin zones.
+# It sits at the middle of the strip, between the banks' pin zones.
 set allocators [instances_of corsica_alloc]
 if {[llength $allocators] != 1} {
   error "expected one instance of corsica_alloc, found [llength $allocators]"
 }
-set alloc_master [$db findMaster corsica_alloc]
-set alloc_width [microns [$alloc_master getWidth]]
-set alloc_height [microns [$alloc_master getHeight]]
 set alloc_x [expr {($die_width - $alloc_width) / 2}]
-set alloc_y [expr {$bank_height + ($strip_height - $alloc_height) / 2}]
-if {$alloc_height > $strip_height} {
-  error [format "corsica_alloc is %.1f um high and does not fit the %.1f um strip" $alloc_height $strip_height]
-}
+set alloc_y [expr {$bank_height + $channel_row_height}]
 place_partition [lindex $allocators 0] $alloc_x $alloc_y R0
 
 # top routing over partitions

@@ -12,13 +12,16 @@ set_max_fanout $max_fanout [current_design]
 
 # electrical repair
 # Legalization moves some cells far from where the repeaters were planned,
-# so repair runs once more on the legal placement.
+# so repair runs once more on the legal placement. Repeaters planned over a
+# partition must reach the strip or the channel, up to 60 um away, beyond
+# the legalizer's default reach.
+set reach {1000 300}
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement $reach
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement $reach
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -52,17 +52,20 @@ foreach inst [$block getInsts] {
   }
 }
 set alloc_west [expr {double([$alloc_box xMin]) / $units}]
-set alloc_east [expr {double([$alloc_box xMax]) / $units}]
-set die_width [expr {double([[$block getDieArea] xMax]) / $units}]
 
-# west end: ingress lanes, overflow slots and handle registers
-# The box leaves the strip's east part of the west end free, where the west
-# banks' read data is combined at their pins.
-set west_end [strip_box west_end 0 [expr {$alloc_west - $west_free_width}]]
-add_registers $west_end {gen_ingress*}
+# west end: handle registers at the edge, cell slots behind them
+# The slot box leaves the strip's east part of the west end free, where the
+# west banks' read data is combined at their pins and the loop logic stands.
+set handles [strip_box handles 0 $handle_width]
+add_registers $handles {gen_ingress*handle_*}
+set slots [strip_box slots $handle_width [expr {$alloc_west - $west_free_width}]]
+add_registers $slots {gen_ingress*gen_slot*}
 
-# egress holding buffers and read commands against the allocator
-# The arbiter between the head registers and the allocator's read set pins
-# is the start of the allocation loop.
-set egress [strip_box egress $alloc_east [expr {$alloc_east + $egress_width}]]
-add_registers $egress {gen_egress* free_handle* bank_read_*}
+# allocation loop against the allocator's west side
+# The ingress lane control, the egress holding buffers and the arbiter meet
+# the allocator's request, read_set and available pins there. The egress
+# handles cross the die from the east edge into the holding buffers, which
+# is a registered path with the full cycle for its wire.
+set loop [strip_box loop [expr {$alloc_west - $loop_width}] $alloc_west]
+add_registers $loop {gen_ingress*waiting_q* gen_ingress*head_slot_q* gen_ingress*write_slot_q*
+  gen_ingress*ready_q* gen_egress* free_handle* bank_read_*}

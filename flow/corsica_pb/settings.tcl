@@ -9,9 +9,10 @@ set partition_masters {corsica_bank corsica_alloc}
 set clock_period 889
 
 # floorplan
-# The strip and the channel are the only rows of the top, so the die follows
-# from the bank outline and these two sizes.
-set strip_height 80.0
+# The strip holds the allocator between two channel rows, and the channel
+# separates the bank columns, so the die follows from the two outlines and
+# these sizes.
+set channel_row_height 7.0
 set channel_width 10.0
 set partition_halo 1.0
 
@@ -37,5 +38,6 @@ set m9_pitch 10.0
 
 # placement
 set place_density 0.55
-set egress_width 24.0
+set handle_width 12.0
+set loop_width 20.0
 set west_free_width 43.0

@@ -4,14 +4,15 @@ TOP_BUILD = build/corsica_pb
 TOP_COMMON = flow/common/settings.tcl flow/common/open.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/views.tcl
 TOP_ABSTRACTS = $(foreach p,$(TOP_PARTITIONS),$(TOP_BUILD)/abstracts/$(p).lef)
 
-.PHONY: top-synth top-abstracts top-floorplan top-global-place top-place top-congestion top-image
+.PHONY: top-synth top-abstracts top-floorplan top-global-place top-place top-timing top-congestion top-image
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-abstracts: $(TOP_ABSTRACTS)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-global-place: $(TOP_BUILD)/3_1_global_place.odb
 top-place: $(TOP_BUILD)/3_place.odb
-top-congestion: $(TOP_BUILD)/3_congestion.rpt
+top-timing: $(TOP_BUILD)/3_place_loop.rpt
+top-congestion: $(TOP_BUILD)/3_congestion.png
 top-image: $(TOP_BUILD)/3_place.png
 
 $(TOP_BUILD)/1_synth.v: $(RTL_FILES) $(TOP_FLOW)/synth.tcl flow/common/settings.tcl $(TOP_FLOW)/settings.tcl
@@ -23,6 +24,7 @@ $(TOP_BUILD)/abstracts/%.lef: build/%/3_place.odb constraints/%.sdc $(TOP_FLOW)/
 	@mkdir -p $(@D)
 	LEVEL=$* ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_SS.log $(TOP_FLOW)/abstracts.tcl
 	LEVEL=$* ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v constraints/corsica_pb.sdc $(TOP_COMMON) \
   flow/common/scan_swap.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/partitions.tcl $(TOP_FLOW)/pins.tcl \
@@ -35,6 +37,9 @@ $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/glob
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_1_global_place.odb $(TOP_FLOW)/place.tcl
 	$(call run_openroad,corsica_pb,$(@D)/3_place,$(TOP_FLOW)/place.tcl)
 
+$(TOP_BUILD)/3_place_loop.rpt: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/timing.tcl
+	$(call run_openroad,corsica_pb,$(@D)/3_place_timing,$(TOP_FLOW)/timing.tcl)
+
 $(TOP_BUILD)/3_congestion.rpt: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/congestion.tcl
 	$(call run_openroad,corsica_pb,$(@D)/3_congestion,$(TOP_FLOW)/congestion.tcl)
 
@@ -44,4 +49,8 @@ TOP_IMAGE_LEFS = $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(TOP_LEF_DI
 
 $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/image.py
 	IMAGE_DEF=$(TOP_BUILD)/3_place.def IMAGE_FILE=$@ IMAGE_LEFS="$(TOP_IMAGE_LEFS)" \
+	  klayout -zz -r $(TOP_FLOW)/image.py
+
+$(TOP_BUILD)/3_congestion.png: $(TOP_BUILD)/3_congestion.rpt $(TOP_FLOW)/image.py
+	IMAGE_DEF=$(TOP_BUILD)/3_place.def IMAGE_FILE=$@ IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_CONGESTION=$< \
 	  klayout -zz -r $(TOP_FLOW)/image.py
