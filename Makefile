@@ -142,7 +142,7 @@ model-tests:
 ci-signoff:
 	signoff run signoff/corsica_pb.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_pb
 
-ci-early: build/corsica_bank/3_1_global_place.odb build/corsica_alloc/1_synth.v build/corsica_pb/1_synth.v
+ci-early: build/corsica_bank/3_1_global_place.odb build/corsica_alloc/1_synth.v build/corsica_pb/1_synth.v top-abstracts
 	signoff run signoff/corsica_bank.toml --early build/corsica_bank/3_1_global_place.odb --out build/ci/early_bank
 	signoff run signoff/corsica_alloc.toml --early build/corsica_alloc/1_synth.v --out build/ci/early_alloc
 	signoff run signoff/corsica_pb.toml --early build/corsica_pb/1_synth.v --out build/ci/early_pb

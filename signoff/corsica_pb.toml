@@ -45,3 +45,19 @@ name = "corsica_alloc"
 lef = "build/corsica_pb/abstracts/corsica_alloc.lef"
 gds = "build/corsica_alloc/6_final.gds"
 lib = { slow = "build/corsica_pb/abstracts/corsica_alloc_SS.lib", typical = "build/corsica_pb/abstracts/corsica_alloc_TT.lib", fast = "build/corsica_pb/abstracts/corsica_alloc_FF.lib" }
+
+[[timing.port]]
+name = ["axi_clk_phase"]
+modes = ["func"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
