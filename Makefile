@@ -148,3 +148,8 @@ ci-early: build/corsica_bank/3_1_global_place.odb build/corsica_alloc/1_synth.v 
 	signoff run signoff/corsica_pb.toml --early build/corsica_pb/1_synth.v --out build/ci/early_pb
 
 ci: model-tests ci-signoff ci-flow check-floorplan-fails ci-early subbanks3 reset-x
+
+# pictures kept in runs/, copied from the build
+runs-pictures: build/corsica_pb/3_place.png build/corsica_pb/3_congestion.png
+	cp build/corsica_pb/3_place.png runs/corsica_pb_place.png
+	cp build/corsica_pb/3_congestion.png runs/corsica_pb_congestion.png

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on a committed state. Times are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty. Before the clock tree is built the clocks are ideal and hold is not judged. Area is the standard-cell area without macros.
+Each row is one run of the flow on a committed state. Times are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty. Before the clock tree is built the clocks are ideal and hold is not judged. Area is the standard-cell area without macros. A probe is a first global-route pass, before rip-up.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +37,42 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - not run
      - not run
      - 6,515
+   * - new-outline
+     - 475a2c5
+     - ``corsica_bank``
+     - global route
+     - +6.5 (CTS), -16.7 (GRT)
+     - 0
+     - +8.7 (CTS, FF)
+     - 46,337 (probe)
+     - not run
+     - 1,546
+   * - new-outline
+     - 475a2c5
+     - ``corsica_alloc``
+     - global route
+     - -22.6 (CTS), -53.4 (GRT)
+     - -38 (CTS)
+     - +8.6 (CTS, FF)
+     - 8,775 (probe)
+     - not run
+     - about 6,500
+   * - top-first-placement
+     - c516b9f
+     - ``corsica_pb``
+     - global route (3 passes)
+     - -1,359.6
+     - -677,970
+     - not run
+     - 1,026,268
+     - not run
+     - 7,130
 
 Records of the runs that decided something:
 
 * ``first-synthesis.rst``: cell counts of the first synthesis and the value of ``SUBBANKS``
 * ``first-placement.rst``: the partitions' first placement, the allocator's outline and the allocation loop's pins
+* ``partitions-new-outline.rst``: the partitions on their new outlines, the clock tree and the first global route
+* ``top-first-placement.rst``: the top's first placement and global route, with planned abstracts
+
+The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``.
