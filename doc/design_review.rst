@@ -16,22 +16,22 @@ The plan was reviewed against the statement of work by working concrete cases th
      - critical
      - Both resets asserted together. The divider was held in reset with its gate closed, so ``axi_clk`` stopped before the register block saw its reset, and a register-bus reset released first never ended inside.
      - While both resets are asserted, the divider holds its gate open and the register block is reset at the core rate. The internal register-bus reset lasts until the divider runs again, which then starts at a fixed phase.
-     - Bench run ``test=joint_reset``: both resets released in both orders and together, at every phase, from a random start, with an AXI access in the first cycle allowed. Gate simulation from all ones. Four-state reset simulation. Not yet run.
+     - Bench run ``test=reset_joint``: both resets released in both orders and together, at every phase, from a random start, with an AXI access in the first cycle allowed: passes (commit 4176ea8). Four-state reset simulation ``scripts/run_reset_x.sh``: passes after ``s_axi_rresp`` got a reset (commit 859d47a). Gate simulation from all ones: not yet run.
    * - DR-2
      - critical
      - All four egress lanes read one lane group for eight cycles. Four gather words fill at one edge, the single write port drains them in four cycles, and a one-word buffer drops up to six freed pointers.
      - Two gather words per sub-bank, and full words take the write port in a fixed rotating order.
-     - Bench run ``test=group_read``: 64 cycles of reads on one group, then the group is filled. The free count read over AXI must equal 1,024 less the cells held. Not yet run.
+     - Bench run ``test=group_read``: 64 cycles of reads on one group, then the group is filled. The free count read over AXI must equal 1,024 less the cells held. Passes (commit 4176ea8), and ``test=churn`` drives every sub-bank the same way.
    * - DR-3
      - critical
      - Bank channels of 8 um. A macro pair sends 523 nets through its channel against 291 usable vertical tracks.
      - Channels of 16 um (14.3 um needed at 75% of the M3 and M5 tracks). The bank becomes 208 x 120 um.
-     - Bank global route with no overflow, congestion map in runs/. Not yet run.
+     - Bank global route with no overflow, congestion map in runs/. Fails so far: the first pass overflows by 46,337, mostly on the logic band's horizontal layers rather than in the channels (runs, partitions-new-outline).
    * - DR-4
      - critical
      - The strip's west end left 30 x 50 um for 3,124 scan flip-flops and 1,084 pins on 50 um of edge.
      - The allocator moves to the center, the strip grows to 80 um, and the pins use M4 and M6 along the strip and M6 along the banks.
-     - Top placement with its density map and pin placement, and the floorplan check in CI. Not yet run.
+     - Top placement with its density map and pin placement: the strip is at about 23% (runs, top-first-placement). The floorplan check in CI covers the partitions; the top's is not yet written.
    * - DR-5
      - critical
      - Macro power alone is 1.11 W/mm2. With one feed point per bump on a 50 um grid the drop reaches 3.8%.
@@ -41,17 +41,17 @@ The plan was reviewed against the statement of work by working concrete cases th
      - major
      - A ready register loaded high in the cycle before the synchronized reset asserts stays high in the first reset cycle, so a transfer is accepted and lost.
      - Every ready output is forced low from the first cycle in which the logic behind it is in reset.
-     - Bench run ``test=reset``: every valid held high across each reset's assertion, no handshake while in reset. Not yet run.
+     - Bench runs ``test=reset_alone`` and ``test=reset_joint``: every valid held high across each reset's assertion, no handshake while in reset. Pass (commit 4176ea8).
    * - DR-7
      - major
      - After a core reset a stale handle is read, its pointer is freed while it is still among the fresh words, and it is later handed out twice.
      - One allocated bit per pointer. A read of a pointer that is not allocated frees nothing and is counted as a bad free.
-     - Bench run ``test=bad_free``: never-returned handles, handles held across a core reset, one handle on two lanes at once, a handle read twice. Not yet run.
+     - Bench run ``test=bad_free``: never-returned handles, handles held across a core reset, one handle on two lanes at once, a handle read twice, and ``test=churn``, which reads every freed handle a second time. Pass (commit 4176ea8).
    * - DR-8
      - major
      - With the read combine at the east end, about 3,360 nets cross the die center against 1,248 tracks beside the allocator.
      - The west banks' read data is combined at their pins in the strip, leaving about 2,300 nets, routed on M6 over the allocator and the banks.
-     - Top global route with no overflow, congestion map in runs/. Not yet run.
+     - Top global route with no overflow, congestion map in runs/. Fails so far: 1,026,268 overflow after three passes on planned abstracts, over the allocator on M6 and at the east end (runs, top-first-placement).
    * - DR-9
      - major
      - With the egress head registers at the east edge, the read set reached the allocator at 372 ps against 300 ps.
@@ -61,34 +61,34 @@ The plan was reviewed against the statement of work by working concrete cases th
      - major
      - Lane ``i`` owning index ``i`` in every bank leaves lane 3 without a sub-bank at three sub-banks per bank.
      - Lane ``i`` owns the sub-banks with ``s mod 4 = i``. Five sub-banks per bank are excluded.
-     - ``scripts/run_subbanks3.sh``: elaboration and short traffic at three sub-banks per bank. Not yet run.
+     - ``scripts/run_subbanks3.sh``: elaboration and short traffic at three sub-banks per bank. Passes (commit 859d47a).
    * - DR-11
      - major
      - After one cycle in which a lane's whole group is read, a cell waits in the FIFO for as long as the lane runs at full rate, and a third such cycle pushes a handle past four cycles.
      - The interface specification fixes the FIFO and ready policy and states the handle and read latency bounds with their conditions.
-     - Bench run ``test=overflow``: one lane group blocked for one, two and three cycles under full-rate ingress, each handle's latency checked. Not yet run.
+     - Bench run ``test=overflow``: one lane group blocked for one, two and three cycles under full-rate ingress, each handle's latency checked (3, 4 and 5 cycles). Passes (commit 4176ea8).
    * - DR-12
      - minor
      - A sub-bank whose macro queue and prefetch buffer are empty holds up to seven freed pointers in a partial gather word and stays ineligible.
      - Freed pointers go straight from the gather buffer to the prefetch buffer when the macro queue is empty.
-     - Bench run ``test=refill``: fill a group, free seven cells per sub-bank, and the lane allocates again at once. Not yet run.
+     - Bench run ``test=stranded``: fill a group, free seven cells per sub-bank, and the lane allocates again at once. Passes (commit 4176ea8).
    * - SR-1
      - major
      - A handle held across a core reset is read after its pointer has been allocated to a new cell. The allocated bit is set, so the new cell is returned and freed, and no error is counted.
      - The interface specification makes a core reset void every handle and requires the queue manager and egress schedulers to discard them before the first cell after the reset. The bitmap's claim is limited to pointers not yet allocated again.
-     - Interface specification, "Reading a handle". Bench run ``test=bad_free`` presents held handles before any new cell and checks that they are counted and free nothing. Not yet run.
+     - Interface specification, "Reading a handle". Bench run ``test=bad_free`` presents held handles before any new cell and checks that they are counted and free nothing. Passes (commit 4176ea8).
    * - AR-1
      - major
      - The first placement of the allocator at the plan's 140 x 64 um came to 88.9% utilization, since its cells take 5,700 um2 against 3,900 planned.
      - The allocator becomes 156 x 86 um, the center strip 100 um and the die 426 x 340 um. The banks' pin zones shrink to 130 um, so that no bank pin lies over the allocator.
-     - Placement of the allocator on the new outline, and the floorplan check in CI. Not yet run.
+     - Placement of the allocator on the new outline: 59.3% utilization, +0.1 ps. The floorplan check in CI passes on it (runs, partitions-new-outline).
    * - AR-2
      - major
      - With the arbiter on the allocator's east side and ``available`` on its west edge, ``read_set[4]`` to ``available[0]`` crossed the block and missed by 23.6 ps at placement, with three gates and about 85 ps of wire.
      - The loop's three ports move to the allocator's west edge, and the egress holding buffers and the arbiter to its west side, beside the ingress lane control. The handles from the east edge reach the holding buffers through a registered path.
-     - Placement of the allocator and of the top, and the flat timing script. Not yet run.
+     - Allocator placement: ``read_set`` to ``available`` +0.5 ps. Top placement on planned abstracts: the read set reaches the allocator at 459 ps against 300 ps (runs, top-first-placement). Flat timing not yet run.
    * - AR-3
      - major
      - At the first top-level placement ``request`` reached the allocator at 620 ps against the 500 ps budget, because ``ingress_valid`` arrives at 355 ps on the west edge and crosses about 140 um to the allocator (setup slack -93.6 ps).
      - The allocator precomputes both outcomes of each lane's commit, so ``request`` only selects at its registers and may arrive at 600 ps. The ingress lane control is placed against the allocator's west side.
-     - Allocator timing at synthesis and placement with ``request`` at 600 ps, and placed timing of the top. Not yet run.
+     - Allocator at synthesis: +115.4 ps from ``request`` (commit 374253d). Top placement on planned abstracts: ``request`` arrives at 1,601 ps, because the ingress control pins are not yet in the strip's middle slots (runs, top-first-placement).
