@@ -89,21 +89,50 @@ proc place_edge {edge names slots} {
   }
 }
 
-# west edge: ingress and handle return, lane 0 to the north
-set west_pins {}
-for {set lane 0} {$lane < 4} {incr lane} {
-  lappend west_pins ingress_valid\[$lane\] ingress_ready\[$lane\] handle_valid\[$lane\]
-  set west_pins [concat $west_pins [lane_bits handle_id $lane 12] [lane_bits ingress_data $lane 256]]
+# Control pins take the slots nearest the allocator's vertical center, so
+# that the loop's valid and ready signals and the handles stay in the strip
+# and off the banks. The data bits fill the remaining slots in lane order.
+proc place_side {edge control data} {
+  global alloc_y alloc_height
+  set center [expr {$alloc_y + $alloc_height / 2}]
+  set slots [edge_slots [expr {[llength $control] + [llength $data]}]]
+  set ranked {}
+  foreach slot $slots {
+    lappend ranked [list {*}$slot [expr {abs([lindex $slot 1] - $center)}]]
+  }
+  set ranked [lsort -real -index 2 $ranked]
+  set control_slots {}
+  foreach slot [lrange $ranked 0 [expr {[llength $control] - 1}]] {
+    lappend control_slots [lrange $slot 0 1]
+  }
+  set data_slots {}
+  foreach slot [lrange $ranked [llength $control] end] {
+    lappend data_slots [lrange $slot 0 1]
+  }
+  place_edge $edge $control [lsort -real -decreasing -index 1 $control_slots]
+  place_edge $edge $data [lsort -real -decreasing -index 1 $data_slots]
 }
-place_edge west $west_pins [edge_slots [llength $west_pins]]
+
+# west edge: ingress and handle return, lane 0 to the north
+set west_control {}
+set west_data {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend west_control ingress_valid\[$lane\] ingress_ready\[$lane\] handle_valid\[$lane\]
+  set west_control [concat $west_control [lane_bits handle_id $lane 12]]
+  set west_data [concat $west_data [lane_bits ingress_data $lane 256]]
+}
+place_side west $west_control $west_data
 
 # east edge: egress handles and read data, lane 0 to the north
-set east_pins {}
+set east_control {}
+set east_data {}
 for {set lane 0} {$lane < 4} {incr lane} {
-  lappend east_pins egress_valid\[$lane\] egress_ready\[$lane\] read_valid\[$lane\]
-  set east_pins [concat $east_pins [lane_bits egress_handle $lane 12] [lane_bits read_data $lane 256]]
+  lappend east_control egress_valid\[$lane\] egress_ready\[$lane\]
+  set east_control [concat $east_control [lane_bits egress_handle $lane 12]]
+  lappend east_data read_valid\[$lane\]
+  set east_data [concat $east_data [lane_bits read_data $lane 256]]
 }
-place_edge east $east_pins [edge_slots [llength $east_pins]]
+place_side east $east_control $east_data
 
 # south edge: register bus under the east end of the strip
 # The pins run up M7 over the south-east bank to the register block.
