@@ -67,6 +67,36 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 1,026,268
      - not run
      - 7,130
+   * - top-real-abstracts
+     - 4a4deb4
+     - ``corsica_bank``
+     - placement
+     - +5.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,459
+   * - top-real-abstracts
+     - 4a4deb4
+     - ``corsica_alloc``
+     - placement
+     - +0.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,509
+   * - top-real-abstracts
+     - 4a4deb4
+     - ``corsica_pb``
+     - placement
+     - -383.8
+     - -47,171
+     - not run
+     - not run
+     - not run
+     - see record
 
 Records of the runs that decided something:
 
@@ -74,5 +104,6 @@ Records of the runs that decided something:
 * ``first-placement.rst``: the partitions' first placement, the allocator's outline and the allocation loop's pins
 * ``partitions-new-outline.rst``: the partitions on their new outlines, the clock tree and the first global route
 * ``top-first-placement.rst``: the top's first placement and global route, with planned abstracts
+* ``top-real-abstracts.rst``: the partitions rebuilt and the top placed on their abstracts, with the control pins in the strip's middle
 
-The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``.
+The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The placement picture is from the run top-real-abstracts, the congestion picture from top-first-placement.
