@@ -86,9 +86,9 @@ The plan was reviewed against the statement of work by working concrete cases th
      - major
      - With the arbiter on the allocator's east side and ``available`` on its west edge, ``read_set[4]`` to ``available[0]`` crossed the block and missed by 23.6 ps at placement, with three gates and about 85 ps of wire.
      - The loop's three ports move to the allocator's west edge, and the egress holding buffers and the arbiter to its west side, beside the ingress lane control. The handles from the east edge reach the holding buffers through a registered path.
-     - Allocator placement: ``read_set`` to ``available`` +0.5 ps. Top placement on planned abstracts: the read set reaches the allocator at 459 ps against 300 ps (runs, top-first-placement). Flat timing not yet run.
+     - Allocator placement: ``read_set`` to ``available`` +0.5 ps. Top placement on the real abstracts: the read set reaches the allocator at 124 ps against 300 ps and ``available`` leaves by 330 ps (runs, top-real-abstracts). Flat timing not yet run.
    * - AR-3
      - major
      - At the first top-level placement ``request`` reached the allocator at 620 ps against the 500 ps budget, because ``ingress_valid`` arrives at 355 ps on the west edge and crosses about 140 um to the allocator (setup slack -93.6 ps).
      - The allocator precomputes both outcomes of each lane's commit, so ``request`` only selects at its registers and may arrive at 600 ps. The ingress lane control is placed against the allocator's west side.
-     - Allocator at synthesis: +115.4 ps from ``request`` (commit 374253d). Top placement on planned abstracts: ``request`` arrives at 1,601 ps, because the ingress control pins are not yet in the strip's middle slots (runs, top-first-placement).
+     - Allocator at synthesis: +115.4 ps from ``request`` (commit 374253d). Top placement on planned abstracts: ``request`` arrived at 1,601 ps, with the ingress control pins away from the strip. With the control pins in the strip's middle and the real abstracts it arrives at 626 ps, the latest path starting at the core reset register (runs, top-real-abstracts). Still open.
