@@ -13,7 +13,7 @@ module corsica_clock_divider (
   // never sees a core-rate edge outside reset. The toggle is cleared
   // meanwhile, so the first cycle after that state has the gate closed.
   logic joint_reset;
-  logic toggle_q;
+  (* keep *) logic toggle_q;
   logic gate_enable;
 
   assign joint_reset = !core_reset_n && !bus_reset_n;
@@ -30,6 +30,15 @@ module corsica_clock_divider (
     .gated_clk (axi_clk)
   );
 
-  assign axi_clk_phase = gate_enable;
+  // phase output
+  // A copy of the toggle drives the port, so the gate's enable and the pin
+  // can be placed apart.
+  (* keep *) logic phase_toggle_q;
+
+  always_ff @(posedge clk) begin
+    phase_toggle_q <= !gate_enable;
+  end
+
+  assign axi_clk_phase = phase_toggle_q || joint_reset;
 
 endmodule

@@ -31,7 +31,6 @@ module corsica_egress_lane #(
   // holding buffer
   logic        head_valid_q;
   logic [11:0] head_handle_q;
-  logic [15:0] head_select_q;
   logic        tail_valid_q;
   logic [11:0] tail_handle_q;
   logic        ready_q;
@@ -43,7 +42,6 @@ module corsica_egress_lane #(
   logic        head_valid_next;
   logic        tail_valid_next;
   logic [11:0] head_source;
-  logic [15:0] source_select;
 
   assign egress_ready = ready_q && reset_n;
   assign accept = egress_valid && egress_ready;
@@ -53,13 +51,6 @@ module corsica_egress_lane #(
   assign head_valid_next = head_free ? (tail_valid_q || accept) : 1'b1;
   assign tail_valid_next = tail_valid_q ? !win : tail_load;
   assign head_source = tail_valid_q ? tail_handle_q : egress_handle;
-
-  always_comb begin
-    source_select = '0;
-    for (int s = 0; s < SUBBANK_COUNT; s++) begin
-      source_select[s] = head_source[11:8] == 4'(s);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -78,14 +69,15 @@ module corsica_egress_lane #(
 
   corsica_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load || win || !reset_n),
+    .enable    (head_load),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
+  // The late egress_valid only reaches clock-gate enables and the valid
+  // flags, so the handle is decoded after its register.
   always_ff @(posedge head_clk) begin
     head_handle_q <= head_source;
-    head_select_q <= source_select & {16{head_load && reset_n}};
   end
 
   corsica_clock_gate u_tail_gate (
@@ -99,9 +91,15 @@ module corsica_egress_lane #(
     tail_handle_q <= egress_handle;
   end
 
+  always_comb begin
+    head_select = '0;
+    for (int s = 0; s < SUBBANK_COUNT; s++) begin
+      head_select[s] = head_valid_q && head_handle_q[11:8] == 4'(s);
+    end
+  end
+
   assign head_valid = head_valid_q;
   assign head_subbank = head_handle_q[11:8];
-  assign head_select = head_select_q;
 
   // read command and freed handle
   logic [BANKS-1:0] bank_select;

@@ -1,6 +1,7 @@
 module corsica_ingress_lane (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         loop_reset_n,
   input  logic         scan_en,
 
   input  logic         ingress_valid,
@@ -39,9 +40,11 @@ module corsica_ingress_lane (
   logic             grant;
   logic [1:0]       waiting_next;
 
+  // The request uses the lane's own copy of the core reset, which equals
+  // reset_n in every cycle.
   assign ingress_ready = ready_q && reset_n;
-  assign accept = ingress_valid && ingress_ready;
-  assign waiting = (waiting_q != 2'd0) && reset_n;
+  assign accept = ingress_valid && ready_q && loop_reset_n;
+  assign waiting = (waiting_q != 2'd0) && loop_reset_n;
   assign request = waiting || accept;
   assign grant = request && available;
 

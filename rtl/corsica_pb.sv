@@ -56,24 +56,30 @@ module corsica_pb (
   localparam int TOP_CHAIN_BASE = ALLOC_CHAIN_BASE + ALLOC_CHAINS;
 
   // clocks and resets
-  logic core_reset_n;
-  logic bus_reset_n;
-  logic axi_clk;
+  logic             core_reset_n;
+  logic [LANES-1:0] loop_reset_n;
+  logic             divider_core_reset_n;
+  logic             bus_reset_n;
+  logic             divider_bus_reset_n;
+  logic             axi_clk;
 
   corsica_reset_control u_reset_control (
-    .clk              (clk),
-    .axi_clk          (axi_clk),
-    .rst_n            (rst_n),
-    .axi_rst_n        (axi_rst_n),
-    .core_reset_n     (core_reset_n),
-    .bus_reset_n      (bus_reset_n)
+    .clk                  (clk),
+    .axi_clk              (axi_clk),
+    .rst_n                (rst_n),
+    .axi_rst_n            (axi_rst_n),
+    .core_reset_n         (core_reset_n),
+    .loop_reset_n         (loop_reset_n),
+    .divider_core_reset_n (divider_core_reset_n),
+    .bus_reset_n          (bus_reset_n),
+    .divider_bus_reset_n  (divider_bus_reset_n)
   );
 
   corsica_clock_divider u_clock_divider (
     .clk              (clk),
     .scan_en          (scan_en),
-    .core_reset_n     (core_reset_n),
-    .bus_reset_n      (bus_reset_n),
+    .core_reset_n     (divider_core_reset_n),
+    .bus_reset_n      (divider_bus_reset_n),
     .axi_clk          (axi_clk),
     .axi_clk_phase    (axi_clk_phase)
   );
@@ -92,6 +98,7 @@ module corsica_pb (
     corsica_ingress_lane u_ingress_lane (
       .clk            (clk),
       .reset_n        (core_reset_n),
+      .loop_reset_n   (loop_reset_n[i]),
       .scan_en        (scan_en),
       .ingress_valid  (ingress_valid[i]),
       .ingress_data   (ingress_data[CELL_BITS*i +: CELL_BITS]),

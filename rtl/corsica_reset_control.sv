@@ -1,17 +1,31 @@
 module corsica_reset_control (
-  input  logic clk,
-  input  logic axi_clk,
-  input  logic rst_n,
-  input  logic axi_rst_n,
-  output logic core_reset_n,
-  output logic bus_reset_n
+  input  logic                             clk,
+  input  logic                             axi_clk,
+  input  logic                             rst_n,
+  input  logic                             axi_rst_n,
+  output logic                             core_reset_n,
+  output logic [corsica_pkg::LANES-1:0]    loop_reset_n,
+  output logic                             divider_core_reset_n,
+  output logic                             bus_reset_n,
+  output logic                             divider_bus_reset_n
 );
 
-  corsica_sync u_core_sync (
+  localparam int LANES = corsica_pkg::LANES;
+
+  // core reset
+  // One copy serves the divider and one each lane's allocation request,
+  // which are both timed against the core reset's whole tree otherwise.
+  logic [LANES+1:0] core_copies;
+
+  corsica_sync #(.COPIES(LANES + 2)) u_core_sync (
     .clk      (clk),
     .data_in  (rst_n),
-    .data_out (core_reset_n)
+    .data_out (core_copies)
   );
+
+  assign core_reset_n = core_copies[0];
+  assign divider_core_reset_n = core_copies[1];
+  assign loop_reset_n = core_copies[LANES+1:2];
 
   logic bus_sync_reset_n;
 
@@ -24,13 +38,17 @@ module corsica_reset_control (
   // register-bus reset
   // One more stage on axi_clk lets the ready outputs be masked by the same
   // register that resets the block, and after a joint reset the block
-  // leaves reset two core cycles after the divider restarts.
-  logic bus_reset_n_q;
+  // leaves reset two core cycles after the divider restarts. The divider
+  // has its own copy of that stage.
+  (* keep *) logic bus_reset_n_q;
+  (* keep *) logic divider_bus_reset_n_q;
 
   always_ff @(posedge axi_clk) begin
     bus_reset_n_q <= bus_sync_reset_n;
+    divider_bus_reset_n_q <= bus_sync_reset_n;
   end
 
   assign bus_reset_n = bus_reset_n_q;
+  assign divider_bus_reset_n = divider_bus_reset_n_q;
 
 endmodule

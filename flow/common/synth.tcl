@@ -22,6 +22,12 @@ hierarchy -check -top $design
 # assertions serve simulation only
 chformal -remove
 
+# deliberate register copies
+# A register whose output wire carries keep is a copy of an equal register,
+# and would otherwise be merged with it.
+yosys proc
+yosys setattr -set keep 1 w:* a:keep %i {%ci1:+$dff[Q]} {t:$dff} %i
+
 # generic synthesis
 # Clock gates are instantiated cells of the kit and must survive every sweep.
 setattr -set keep 1 t:ICG*

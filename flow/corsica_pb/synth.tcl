@@ -21,6 +21,12 @@ hierarchy -check -top $design
 # assertions serve simulation only
 chformal -remove
 
+# deliberate register copies
+# A register whose output wire carries keep is a copy of an equal register,
+# and would otherwise be merged with it.
+yosys proc
+yosys setattr -set keep 1 w:* a:keep %i {%ci1:+$dff[Q]} {t:$dff} %i
+
 # generic synthesis
 setattr -set keep 1 t:ICG*
 synth -flatten -noabc -top $design
