@@ -28,7 +28,7 @@ $(TOP_BUILD)/abstracts/%.lef: build/%/3_place.odb constraints/%.sdc $(TOP_FLOW)/
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v constraints/corsica_pb.sdc $(TOP_COMMON) \
   flow/common/scan_swap.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/partitions.tcl $(TOP_FLOW)/pins.tcl \
-  $(TOP_FLOW)/pdn.tcl $(wildcard $(TOP_ABSTRACTS))
+  $(TOP_FLOW)/pdn.tcl $(if $(PARTITION_LEFS),,$(TOP_ABSTRACTS))
 	$(call run_openroad,corsica_pb,$(@D)/2_floorplan,$(TOP_FLOW)/floorplan.tcl)
 
 $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/regions.tcl
