@@ -158,7 +158,7 @@ Register bus
 The register block is an AXI4-Lite slave with 32-bit data on ``axi_clk``, which runs at half the core rate (562.5 MHz). ``axi_clk`` is made inside by a clock gate on ``clk``, so its rising edges coincide with every second rising edge of ``clk``. The master samples and changes the ``s_axi_*`` signals at the rising edges of ``clk`` that end a cycle in which ``axi_clk_phase`` is high, and holds them through the two core cycles between. The bus follows the AXI4-Lite protocol. In addition:
 
 * A write is taken when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response is waiting. The slave then raises ``s_axi_awready`` and ``s_axi_wready`` together for one ``axi_clk`` cycle, within three ``axi_clk`` cycles. ``s_axi_arready`` likewise rises within three ``axi_clk`` cycles of ``s_axi_arvalid``. ``s_axi_bvalid`` follows within two ``axi_clk`` cycles.
-* A read is taken when ``s_axi_arvalid`` is high and no read response is waiting, and ``s_axi_rvalid`` follows within two ``axi_clk`` cycles of ``s_axi_arready``.
+* A read is taken when ``s_axi_arvalid`` is high and no read response is waiting, and ``s_axi_rvalid`` follows within two ``axi_clk`` cycles of ``s_axi_arready``. The read address is registered in the cycle before ``s_axi_arready`` rises, so it must be stable from the rise of ``s_axi_arvalid`` until the handshake, as AXI4-Lite requires. A master that changes it earlier gets the data of the first address.
 * ``s_axi_wstrb`` selects the bytes that a write changes.
 * A read or write of an address that is not in the table below returns SLVERR (``2'b10``) and has no effect, and the read data is zero. Every other access returns OKAY. Writes to read-only registers are ignored. Bits 1:0 of an address are ignored.
 * A read and a write that are taken in the same ``axi_clk`` cycle are independent, and when they name the same register the order is free: the read returns the old or the new value.

@@ -37,20 +37,24 @@ module corsica_egress_lane #(
 
   logic        accept;
   logic        head_free;
-  logic        head_load;
-  logic        tail_load;
   logic        head_valid_next;
   logic        tail_valid_next;
   logic [11:0] head_source;
+  logic [15:0] source_code;
 
   assign egress_ready = ready_q && reset_n;
   assign accept = egress_valid && egress_ready;
   assign head_free = !head_valid_q || win;
-  assign head_load = head_free && (tail_valid_q || accept);
-  assign tail_load = accept && head_valid_q && !win;
   assign head_valid_next = head_free ? (tail_valid_q || accept) : 1'b1;
-  assign tail_valid_next = tail_valid_q ? !win : tail_load;
+  assign tail_valid_next = tail_valid_q ? !win : accept && head_valid_q && !win;
   assign head_source = tail_valid_q ? tail_handle_q : egress_handle;
+
+  always_comb begin
+    source_code = '0;
+    for (int s = 0; s < SUBBANK_COUNT; s++) begin
+      source_code[s] = head_source[11:8] == 4'(s);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -64,25 +68,28 @@ module corsica_egress_lane #(
     end
   end
 
-  logic head_clk;
-  logic tail_clk;
+  // The handle registers load in every cycle in which they are free, and
+  // their valid flags tell whether they hold a handle. The late egress_valid
+  // therefore reaches only the valid flags and the ready register.
+  logic        head_clk;
+  logic        tail_clk;
+  logic [15:0] head_code_q;
 
   corsica_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load),
+    .enable    (head_free),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
-  // The late egress_valid only reaches clock-gate enables and the valid
-  // flags, so the handle is decoded after its register.
   always_ff @(posedge head_clk) begin
     head_handle_q <= head_source;
+    head_code_q <= source_code;
   end
 
   corsica_clock_gate u_tail_gate (
     .clk       (clk),
-    .enable    (tail_load),
+    .enable    (!tail_valid_q),
     .scan_en   (scan_en),
     .gated_clk (tail_clk)
   );
@@ -91,13 +98,7 @@ module corsica_egress_lane #(
     tail_handle_q <= egress_handle;
   end
 
-  always_comb begin
-    head_select = '0;
-    for (int s = 0; s < SUBBANK_COUNT; s++) begin
-      head_select[s] = head_valid_q && head_handle_q[11:8] == 4'(s);
-    end
-  end
-
+  assign head_select = head_code_q & {16{head_valid_q}};
   assign head_valid = head_valid_q;
   assign head_subbank = head_handle_q[11:8];
 

@@ -58,6 +58,7 @@ module corsica_pb (
   // clocks and resets
   logic             core_reset_n;
   logic [LANES-1:0] loop_reset_n;
+  logic [LANES-1:0] egress_reset_n;
   logic             divider_core_reset_n;
   logic             bus_reset_n;
   logic             divider_bus_reset_n;
@@ -70,6 +71,7 @@ module corsica_pb (
     .axi_rst_n            (axi_rst_n),
     .core_reset_n         (core_reset_n),
     .loop_reset_n         (loop_reset_n),
+    .egress_reset_n       (egress_reset_n),
     .divider_core_reset_n (divider_core_reset_n),
     .bus_reset_n          (bus_reset_n),
     .divider_bus_reset_n  (divider_bus_reset_n)
@@ -134,7 +136,7 @@ module corsica_pb (
   for (genvar l = 0; l < LANES; l++) begin : gen_egress
     corsica_egress_lane u_egress_lane (
       .clk           (clk),
-      .reset_n       (core_reset_n),
+      .reset_n       (egress_reset_n[l]),
       .scan_en       (scan_en),
       .egress_valid  (egress_valid[l]),
       .egress_handle (egress_handle[HANDLE_BITS*l +: HANDLE_BITS]),

@@ -67,7 +67,6 @@ module corsica_register_block (
   logic [9:0] read_word;
 
   assign write_word = s_axi_awaddr[11:2];
-  assign read_word = s_axi_araddr[11:2];
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic is_status(input logic [9:0] word);
@@ -193,6 +192,23 @@ module corsica_register_block (
   assign s_axi_arready = read_ready_q && bus_reset_n;
   assign read_taken = s_axi_arvalid && s_axi_arready;
 
+  // read address
+  // s_axi_arready rises one cycle after s_axi_arvalid, and the address must
+  // stay stable until the handshake, so it is registered in that first cycle
+  // and the read multiplexer starts from a register.
+  logic       read_address_load;
+  logic [9:0] read_word_q;
+
+  assign read_address_load = s_axi_arvalid && !read_ready_q && !rvalid_q;
+
+  always_ff @(posedge axi_clk) begin
+    if (read_address_load) begin
+      read_word_q <= s_axi_araddr[11:2];
+    end
+  end
+
+  assign read_word = read_word_q;
+
   always_comb begin
     read_value = '0;
     if (is_status(read_word)) begin
@@ -219,7 +235,7 @@ module corsica_register_block (
       rvalid_q <= 1'b0;
       rresp_q <= RESPONSE_OKAY;
     end else begin
-      read_ready_q <= s_axi_arvalid && !read_ready_q && !rvalid_q;
+      read_ready_q <= read_address_load;
       rvalid_q <= read_taken || (rvalid_q && !s_axi_rready);
       if (read_taken) begin
         rresp_q <= is_register(read_word) ? RESPONSE_OKAY : RESPONSE_SLVERR;

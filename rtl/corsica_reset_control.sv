@@ -5,6 +5,7 @@ module corsica_reset_control (
   input  logic                             axi_rst_n,
   output logic                             core_reset_n,
   output logic [corsica_pkg::LANES-1:0]    loop_reset_n,
+  output logic [corsica_pkg::LANES-1:0]    egress_reset_n,
   output logic                             divider_core_reset_n,
   output logic                             bus_reset_n,
   output logic                             divider_bus_reset_n
@@ -13,11 +14,12 @@ module corsica_reset_control (
   localparam int LANES = corsica_pkg::LANES;
 
   // core reset
-  // One copy serves the divider and one each lane's allocation request,
-  // which are both timed against the core reset's whole tree otherwise.
-  logic [LANES+1:0] core_copies;
+  // One copy serves the divider, one each ingress lane's allocation request
+  // and one each egress lane's holding buffer. Each of them is timed against
+  // the late port inputs and would otherwise wait for the whole reset tree.
+  logic [2*LANES+1:0] core_copies;
 
-  corsica_sync #(.COPIES(LANES + 2)) u_core_sync (
+  corsica_sync #(.COPIES(2 * LANES + 2)) u_core_sync (
     .clk      (clk),
     .data_in  (rst_n),
     .data_out (core_copies)
@@ -26,6 +28,7 @@ module corsica_reset_control (
   assign core_reset_n = core_copies[0];
   assign divider_core_reset_n = core_copies[1];
   assign loop_reset_n = core_copies[LANES+1:2];
+  assign egress_reset_n = core_copies[2*LANES+1:LANES+2];
 
   logic bus_sync_reset_n;
 

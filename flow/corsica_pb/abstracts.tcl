@@ -22,7 +22,14 @@ foreach lib $libs {
 foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
 }
-read_db $build_dir/3_place.odb
+# The placed database gives ideal-clock views for the top's placement, a
+# database with its clock tree the views for the top's tree and later stages.
+set stage $::env(ABSTRACT_STAGE)
+read_db $build_dir/$stage.odb
+set built [expr {$stage ne "3_place"}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 
 # constraints without driving cells
 # write_timing_model folds the clock port's driver into every arc, so the
@@ -37,8 +44,18 @@ source $rc_script
 estimate_parasitics -placement
 
 set views build/corsica_pb/abstracts
+if {$built} {
+  set views $views/built
+}
 file mkdir $views
 write_timing_model -library_name ${level}_$tag $views/${level}_$tag.lib
-if {$corner eq "slow"} {
+if {$corner eq "slow" && !$built} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}
+
+# The top balances its registers to this mean arrival behind the clock pin.
+if {$built && $corner ne "typical"} {
+  set channel [open $views/${level}_clock.tcl a]
+  puts $channel [format "set partition_latency(%s,%s) %.1f" $level $corner [mean_clock_arrival clk]]
+  close $channel
 }

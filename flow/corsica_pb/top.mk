@@ -5,6 +5,11 @@ TOP_COMMON = flow/common/settings.tcl flow/common/open.tcl $(TOP_FLOW)/settings.
 TOP_ABSTRACTS = $(foreach p,$(TOP_PARTITIONS),$(TOP_BUILD)/abstracts/$(p).lef)
 
 .PHONY: top-synth top-abstracts top-floorplan top-global-place top-place top-timing top-congestion top-image
+.PHONY: top-built-abstracts top-cts
+
+# The top's tree and later stages read views of the partitions' built trees.
+PARTITION_STAGE ?= 4_cts
+TOP_BUILT_VIEWS = $(foreach p,$(TOP_PARTITIONS),$(TOP_BUILD)/abstracts/built/$(p)_clock.tcl)
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-abstracts: $(TOP_ABSTRACTS)
@@ -14,6 +19,8 @@ top-place: $(TOP_BUILD)/3_place.odb
 top-timing: $(TOP_BUILD)/3_place_loop.rpt
 top-congestion: $(TOP_BUILD)/3_congestion.png
 top-image: $(TOP_BUILD)/3_place.png
+top-built-abstracts: $(TOP_BUILT_VIEWS)
+top-cts: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_BUILD)/1_synth.v: $(RTL_FILES) $(TOP_FLOW)/synth.tcl flow/common/settings.tcl $(TOP_FLOW)/settings.tcl
 	@mkdir -p $(@D)
@@ -22,9 +29,19 @@ $(TOP_BUILD)/1_synth.v: $(RTL_FILES) $(TOP_FLOW)/synth.tcl flow/common/settings.
 # partition abstracts, from each partition's placed database, one corner a session
 $(TOP_BUILD)/abstracts/%.lef: build/%/3_place.odb constraints/%.sdc $(TOP_FLOW)/abstracts.tcl
 	@mkdir -p $(@D)
-	LEVEL=$* ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_SS.log $(TOP_FLOW)/abstracts.tcl
-	LEVEL=$* ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
-	LEVEL=$* ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=3_place ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_SS.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=3_place ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=3_place ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
+
+$(TOP_BUILD)/abstracts/built/%_clock.tcl: build/%/$(PARTITION_STAGE).odb constraints/%.sdc $(TOP_FLOW)/abstracts.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	LEVEL=$* ABSTRACT_STAGE=$(PARTITION_STAGE) ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_SS.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=$(PARTITION_STAGE) ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=$(PARTITION_STAGE) ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BUILT_VIEWS)
+	$(call run_openroad,corsica_pb,$(@D)/4_cts,$(TOP_FLOW)/cts.tcl)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v constraints/corsica_pb.sdc $(TOP_COMMON) \
   flow/common/scan_swap.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/partitions.tcl $(TOP_FLOW)/pins.tcl \

@@ -14,13 +14,32 @@ foreach lef $partition_lefs {
   }
 }
 
+# Placement times the partitions with ideal clocks, from their placed
+# databases. From the clock tree on, the views come from the partitions'
+# built trees, with each partition's mean register arrival beside them.
+if {![info exists abstract_stage]} {
+  set abstract_stage placed
+}
+set view_dir [dict get {placed build/corsica_pb/abstracts built build/corsica_pb/abstracts/built} $abstract_stage]
+if {$abstract_stage eq "built"} {
+  foreach partition $partition_masters {
+    set latency_file $view_dir/${partition}_clock.tcl
+    if {![file exists $latency_file]} {
+      error "no clock latency of $partition in $latency_file"
+    }
+    source $latency_file
+  }
+}
+
 proc read_partition_views {} {
-  global partition_masters corners corner_tag
+  global partition_masters corners corner_tag view_dir
   foreach partition $partition_masters {
     foreach corner $corners {
-      set view build/corsica_pb/abstracts/${partition}_[dict get $corner_tag $corner].lib
+      set view $view_dir/${partition}_[dict get $corner_tag $corner].lib
       if {[file exists $view]} {
         read_liberty -corner $corner $view
+      } elseif {$::abstract_stage eq "built"} {
+        error "no timing view $view"
       } else {
         puts "no timing view $view: paths through $partition are not timed"
       }

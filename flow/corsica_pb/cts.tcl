@@ -1,0 +1,291 @@
+source flow/common/open.tcl
+set abstract_stage built
+source flow/$level/views.tcl
+read_partition_views
+read_db $build_dir/3_place.odb
+read_constraints
+set_layers
+set_dont_use $dont_use_repair
+set_max_fanout $max_fanout [current_design]
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# H-tree cells
+# The H-tree's nodes are strong buffers. The allocator's branch and the top's
+# own tree are delayed in steps of about this size.
+set htree_layers M6-M7
+set htree_buffer BUFx16f_ASAP7_75t_$primary_suffix
+set htree_delay_cell BUFx4_ASAP7_75t_$primary_suffix
+set htree_delay_step 12.0
+
+# The H-tree's upper nets run on M6 and M7. A net that reaches a register
+# is a leaf and keeps the signal layers.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $htree_layers
+set_wire_rc -clock -layer M6
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# partition clock pins off the top's tree
+set clock_net [[$block findBTerm clk] getNet]
+set taps [dict create]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict set taps [$inst getName] $iterm
+  }
+}
+if {[dict size $taps] != 5} {
+  error "expected five partition clock pins on clk, found [dict size $taps]"
+}
+dict for {name iterm} $taps {
+  $iterm disconnect
+}
+
+# top register tree
+# The tool builds the tree of the top's own registers and clock gates, the
+# divider's gate and the axi_clk tree behind it included.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets {*}$clock_tree_options
+set_propagated_clock [all_clocks]
+
+# H-tree
+# The root stands in the channel row above the allocator on the die's
+# vertical center line. Its net runs down to the die's center and out along
+# the bar to one node buffer in each bank column, at the strip's middle.
+# Each node drives the clock pins of its column's two banks, which lie
+# symmetric about it. The allocator's pin, just under the root, hangs on a
+# branch buffer whose delay matches a node's.
+set die [$block getDieArea]
+lassign [center $die] die_x die_y
+set alloc_name [lindex [lsearch -inline -all -glob [dict keys $taps] *alloc*] 0]
+set alloc_box [[$block findInst $alloc_name] getBBox]
+set root_y [expr {[$alloc_box yMax] + [dbu [expr {$channel_row_height / 2}]]}]
+
+proc new_buffer {master name x y} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set root [new_buffer $htree_buffer clk_htree_root $die_x $root_y]
+[$root findITerm A] connect $clock_net
+set bar [new_clock_net clk_htree_bar]
+[$root findITerm Y] connect $bar
+
+foreach side {west east} {
+  set column {}
+  dict for {name iterm} $taps {
+    if {$name eq $alloc_name} {
+      continue
+    }
+    lassign [center [$iterm getBBox]] x y
+    if {($side eq "west") == ($x < $die_x)} {
+      lappend column $iterm
+    }
+  }
+  if {[llength $column] != 2} {
+    error "expected two bank clock pins in the $side column, found [llength $column]"
+  }
+  set xs {}
+  foreach iterm $column {
+    lappend xs [lindex [center [$iterm getBBox]] 0]
+  }
+  set node [new_buffer $htree_buffer clk_htree_$side [mean $xs] $die_y]
+  [$node findITerm A] connect $bar
+  set net [new_clock_net clk_htree_$side]
+  [$node findITerm Y] connect $net
+  foreach iterm $column {
+    $iterm connect $net
+  }
+  set nodes($side) $node
+}
+
+set alloc_pin [dict get $taps $alloc_name]
+lassign [center [$alloc_pin getBBox]] alloc_x alloc_y
+set branch_net [new_clock_net clk_htree_alloc]
+$alloc_pin connect $branch_net
+set branch [new_buffer $htree_buffer clk_htree_alloc $alloc_x [expr {$root_y + [dbu 1.0]}]]
+[$branch findITerm A] connect $bar
+[$branch findITerm Y] connect $branch_net
+
+# legal sites for the new buffers, then hold them there
+detailed_placement
+foreach inst [list $root $nodes(west) $nodes(east) $branch] {
+  $inst setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+
+# tap arrivals
+proc tap_arrivals {property} {
+  global taps
+  set arrivals [dict create]
+  dict for {name iterm} $taps {
+    set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
+    dict set arrivals $name [get_property $pin $property]
+  }
+  return $arrivals
+}
+
+# The allocator's branch gets delay cells until its tap is no earlier than
+# the banks' mean less half a step.
+set delay_master [$db findMaster $htree_delay_cell]
+set delays 0
+while {1} {
+  set late [tap_arrivals arrival_max_rise]
+  set bank_late {}
+  dict for {name arrival} $late {
+    if {$name ne $alloc_name} {
+      lappend bank_late $arrival
+    }
+  }
+  set gap [expr {[mean $bank_late] - [dict get $late $alloc_name]}]
+  puts [format "allocator tap %.1f ps before the banks' mean with %d delay cells" $gap $delays]
+  if {$gap < $htree_delay_step / 2 || $delays >= 6} {
+    break
+  }
+  set cell [odb::dbInst_create $block $delay_master clk_htree_alloc_delay_$delays]
+  set net [new_clock_net clk_htree_alloc_delay_$delays]
+  set input [$branch findITerm A]
+  $input disconnect
+  $input connect $net
+  [$cell findITerm Y] connect $net
+  [$cell findITerm A] connect $bar
+  lassign [$branch getLocation] x y
+  $cell setLocation [expr {$x - [dbu [expr {1.0 * ($delays + 1)}]]}] $y
+  $cell setPlacementStatus PLACED
+  set branch $cell
+  incr delays
+  detailed_placement
+  $cell setPlacementStatus FIRM
+  estimate_parasitics -placement
+}
+
+# top registers against the partitions' registers
+# The top's own tree is delayed at its root until its mean register arrival
+# meets the partitions' mean: tap arrival plus the partition's own latency.
+proc partition_register_mean {corner property} {
+  global taps partition_latency
+  set arrivals {}
+  dict for {name iterm} $taps {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
+    lappend arrivals [expr {[get_property $pin $property] + $partition_latency($master,$corner)}]
+  }
+  return [mean $arrivals]
+}
+
+set tree_root ""
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && $inst ne $root} {
+    set tree_root $inst
+  }
+}
+if {$tree_root eq ""} {
+  error "no root buffer of the top's register tree on clk"
+}
+set chain_master [$db findMaster $clock_root_buffer]
+set chain 0
+while {1} {
+  set target [partition_register_mean slow arrival_max_rise]
+  set top_mean [mean_clock_arrival clk slow]
+  set gap [expr {$target - $top_mean}]
+  puts [format "top registers at %.1f ps, partition registers at %.1f ps, %d chain buffers" $top_mean $target $chain]
+  if {$gap < $htree_delay_step || $chain >= 8} {
+    break
+  }
+  set buffer [odb::dbInst_create $block $chain_master clk_top_chain_$chain]
+  set net [new_clock_net clk_top_chain_$chain]
+  set input [$tree_root findITerm A]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $clock_net
+  lassign [$tree_root getLocation] x y
+  $buffer setLocation $x [expr {$y + [dbu [expr {0.27 * ($chain + 1)}]]}]
+  $buffer setPlacementStatus PLACED
+  set tree_root $buffer
+  incr chain
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# constraints against the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# timing repair
+repair_timing -setup -repair_tns 100
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold $inst 1
+}
+unset_dont_use {HB*}
+if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+  puts "hold repair stopped: $message"
+}
+set hold_buffers 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold $inst]} {
+    set master [$inst getMaster]
+    incr hold_buffers
+    set hold_area [expr {$hold_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+detailed_placement -max_displacement {1000 300}
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db $build_dir/4_cts.odb
+
+# clock figures
+set report_file $build_dir/4_cts_clock.rpt
+set channel [open $report_file w]
+foreach corner $corners property {arrival_max_rise arrival_min_rise} {
+  set arrivals [dict values [tap_arrivals $property]]
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  puts $channel [format "%s: taps %s, spread %.1f ps" $corner [tap_arrivals $property] $spread]
+  puts $channel [format "%s: top registers at %.1f ps, partition registers at %.1f ps" $corner \
+    [mean_clock_arrival clk $corner] [partition_register_mean $corner $property]]
+}
+puts $channel "allocator branch delay cells: $delays, top tree chain buffers: $chain"
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+puts $channel [format "hold buffers: %d, %.1f um2, %.2f%% of %.1f um2 cell area" \
+  $hold_buffers $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+foreach corner $corners {
+  puts $channel [format "%s: setup worst %.1f ps, tns %.1f ps; hold worst %.1f ps, tns %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+close $channel
+report_clock_skew -setup -digits 1 > $build_dir/4_cts_skew.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -corner slow -digits 1 \
+  -fields {fanout cap slew} > $build_dir/4_cts_timing.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -corner fast -digits 1 \
+  >> $build_dir/4_cts_timing.rpt
+puts [read [open $report_file]]
+finish_stage cts
