@@ -160,7 +160,7 @@ The allocation loop runs from the egress head registers through arbitration and 
      - about 730 ps
      - Grant, pointer select and pop enable into the allocator's registers
 
-The plan first gave ``request`` 500 ps. The first top-level placement showed that ``ingress_valid``, which arrives at 355 ps on the west edge, needs about 140 um of wire to reach the allocator, and ``request`` arrived at 620 ps. The allocator therefore computes every next state of a pop from registers and the read set alone, and ``request`` only opens the clock gate of each sub-bank's head registers and the lane's command registers, which allows it to arrive at 600 ps. The three ports of the loop lie on the allocator's west edge. The egress holding buffers and the arbiter are placed against the allocator's west side, beside the ingress lane control, so that the loop does not cross the allocator. The handles reach the holding buffers from the east edge through a registered path, with 417 ps for about 290 um of repeated wire. Only the clock-gate enables and the valid flags of a holding buffer depend on ``egress_valid``. The head's sub-bank is decoded from the head register into the read set in R1, which costs the loop two gates and takes five gates off the port path.
+The plan first gave ``request`` 500 ps. The first top-level placement showed that ``ingress_valid``, which arrives at 355 ps on the west edge, needs about 140 um of wire to reach the allocator, and ``request`` arrived at 620 ps. The allocator therefore computes every next state of a pop from registers and the read set alone, and ``request`` only opens the clock gate of each sub-bank's head registers and the lane's command registers, which allows it to arrive at 600 ps. The three ports of the loop lie on the allocator's west edge. The egress holding buffers and the arbiter are placed against the allocator's west side, beside the ingress lane control, so that the loop does not cross the allocator. The handles reach the holding buffers from the east edge through a registered path, with 417 ps for about 290 um of repeated wire. The head and tail registers of a holding buffer load in every cycle in which they are free, and their valid flags tell whether they hold a handle, so ``egress_valid`` reaches only the valid flags and the ready register. The head keeps its sub-bank decoded in a register beside the handle, and the valid flag masks it on the way into the read set.
 
 Memories
 --------
@@ -206,7 +206,7 @@ Clocks, resets and modes
 
 The divider is a toggle register that enables a clock gate on ``clk``, so ``axi_clk`` is free of glitches and synchronous to ``clk``. ``axi_clk_phase`` is driven by its own copy of the toggle register, so that the clock gate and the pin can be placed apart. During the joint reset it is forced high by the same two reset registers that open the gate. Counters and status are on ``clk`` and the configuration registers on ``axi_clk``, and the paths between them are timed as the synchronous paths they are. No clock is asynchronous to another.
 
-``rst_n`` and ``axi_rst_n`` are asynchronous at the pins. Each passes through a two-stage synchronizer and then resets registers synchronously, because the ASAP7 scan flip-flops have no asynchronous reset. ``rst_n`` is synchronized on ``clk`` and ``axi_rst_n`` on ``axi_clk``. The second stage of the core synchronizer is built as six equal registers that all sample the first stage: one for the top's logic, one for the divider and one for each ingress lane's allocation request, which would otherwise be timed through the whole reset tree. Each copy samples a settled first stage, as one register would, so the copies agree in every cycle. The divider likewise has its own copy of the register-bus reset's last register. The partitions receive the synchronized core reset as an input and register it once before use, so they leave reset one cycle after the top. The top's ready outputs rise one cycle after the top leaves reset, so no transfer reaches a partition that is still in reset. While both resets are asserted, the divider holds its clock gate open, so that the register block is reset at the core rate even if the register-bus reset came second. The joint state ends when either synchronized reset is released, and the divider then starts from a fixed phase.
+``rst_n`` and ``axi_rst_n`` are asynchronous at the pins. Each passes through a two-stage synchronizer and then resets registers synchronously, because the ASAP7 scan flip-flops have no asynchronous reset. ``rst_n`` is synchronized on ``clk`` and ``axi_rst_n`` on ``axi_clk``. The second stage of the core synchronizer is built as ten equal registers that all sample the first stage: one for the top's logic, one for the divider, one for each ingress lane's allocation request and one for each egress lane's holding buffer. Each of these loads is timed against a late port input and would otherwise wait for the whole reset tree. Each copy samples a settled first stage, as one register would, so the copies agree in every cycle. The divider likewise has its own copy of the register-bus reset's last register. The partitions receive the synchronized core reset as an input and register it once before use, so they leave reset one cycle after the top. The top's ready outputs rise one cycle after the top leaves reset, so no transfer reaches a partition that is still in reset. While both resets are asserted, the divider holds its clock gate open, so that the register block is reset at the core rate even if the register-bus reset came second. The joint state ends when either synchronized reset is released, and the divider then starts from a fixed phase.
 
 .. list-table::
    :header-rows: 1
