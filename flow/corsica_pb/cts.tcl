@@ -52,6 +52,7 @@ dict for {name iterm} $taps {
 # divider's gate and the axi_clk tree behind it included.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets {*}$clock_tree_options
+set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
 # H-tree
@@ -206,7 +207,7 @@ while {1} {
   set top_mean [mean_clock_arrival clk slow]
   set gap [expr {$target - $top_mean}]
   puts [format "top registers at %.1f ps, partition registers at %.1f ps, %d chain buffers" $top_mean $target $chain]
-  if {$gap < $htree_delay_step || $chain >= 8} {
+  if {$gap < $htree_delay_step || $chain >= 16} {
     break
   }
   set buffer [odb::dbInst_create $block $chain_master clk_top_chain_$chain]
@@ -226,7 +227,6 @@ while {1} {
 }
 
 # constraints against the built tree
-set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 

@@ -22,6 +22,11 @@ detailed_placement -max_displacement $reach
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $reach
+
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement -max_displacement $reach
 check_placement -verbose
 estimate_parasitics -placement
 

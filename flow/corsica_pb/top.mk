@@ -71,3 +71,9 @@ $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/image.py
 $(TOP_BUILD)/3_congestion.png: $(TOP_BUILD)/3_congestion.rpt $(TOP_FLOW)/image.py
 	IMAGE_DEF=$(TOP_BUILD)/3_place.def IMAGE_FILE=$@ IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_CONGESTION=$< \
 	  klayout -zz -r $(TOP_FLOW)/image.py
+
+.PHONY: top-grt
+top-grt: $(TOP_BUILD)/5_1_grt.odb
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/global_route.tcl
+	$(call run_openroad,corsica_pb,$(@D)/5_1_grt,$(TOP_FLOW)/global_route.tcl)

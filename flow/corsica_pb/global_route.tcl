@@ -1,0 +1,49 @@
+source flow/common/open.tcl
+set abstract_stage built
+source flow/$level/views.tcl
+read_partition_views
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
+set block [ord::get_db_block]
+
+# layer adjustments
+# M2 and M3 keep room for pin access in the strip, and M6 and M7 carry the
+# nets across the allocator and the banks, so they are derated least.
+set_global_routing_layer_adjustment M2-M3 0.30
+set_global_routing_layer_adjustment M4-M5 0.20
+set_global_routing_layer_adjustment M6-M7 0.10
+
+# global route
+# Congestion is allowed so that the stage always reports it. Detailed
+# routing refuses a database with overflow.
+set congestion_iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 50}]
+utl::teeStringBegin
+global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
+  -congestion_report_file $build_dir/5_1_grt_congestion.rpt
+set messages [utl::teeStringEnd]
+if {![regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
+  error "global route: no overflow total in the router's report"
+}
+
+write_db $build_dir/5_1_grt.odb
+
+# timing on the routes' parasitics
+estimate_parasitics -global_routing
+set report_file $build_dir/5_1_grt_timing.rpt
+set channel [open $report_file w]
+foreach corner $corners {
+  puts $channel [format "%s: setup worst %.1f ps, tns %.1f ps; hold worst %.1f ps, tns %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+close $channel
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -corner slow -digits 1 >> $report_file
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -corner fast -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -violators >> $report_file
+
+puts [format "grt %s: overflow %d" $design $overflow]
+puts [read [open $report_file] 400]
+finish_stage global_route
