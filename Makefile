@@ -150,6 +150,9 @@ ci-early: build/corsica_bank/3_1_global_place.odb build/corsica_alloc/1_synth.v 
 ci: model-tests ci-signoff ci-flow check-floorplan-fails ci-early subbanks3 reset-x
 
 # pictures kept in runs/, copied from the build
-runs-pictures: build/corsica_pb/3_place.png build/corsica_pb/3_congestion.png
+runs-pictures: build/corsica_pb/3_place.png build/corsica_pb/3_congestion.png \
+  build/corsica_bank/3_place.png build/corsica_alloc/3_place.png
 	cp build/corsica_pb/3_place.png runs/corsica_pb_place.png
 	cp build/corsica_pb/3_congestion.png runs/corsica_pb_congestion.png
+	convert build/corsica_bank/3_place.png -resize 900x -colors 32 runs/corsica_bank_place.png
+	convert build/corsica_alloc/3_place.png -resize 900x -colors 32 runs/corsica_alloc_place.png

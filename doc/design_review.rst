@@ -56,7 +56,7 @@ The plan was reviewed against the statement of work by working concrete cases th
      - major
      - With the egress head registers at the east edge, the read set reached the allocator at 372 ps against 300 ps.
      - The egress holding buffers and the arbiter sit against the allocator's east side, with budgets of 300 ps (read set in), 530 ps (``available`` out) and 500 ps (``request`` in).
-     - Placed timing of the top at the slow corner and the flat timing script. The allocator alone placed at -23.6 ps with the read set entering on its east edge, which led to AR-2. Top not yet run.
+     - Placed timing of the top at the slow corner and the flat timing script. The allocator alone placed at -23.6 ps with the read set entering on its east edge, which led to AR-2. Top placed at -2.3 ps with the loop's ports inside their budgets (commit df5a1fd, runs, top-placement-closed). Flat timing not yet run.
    * - DR-10
      - major
      - Lane ``i`` owning index ``i`` in every bank leaves lane 3 without a sub-bank at three sub-banks per bank.
@@ -86,9 +86,9 @@ The plan was reviewed against the statement of work by working concrete cases th
      - major
      - With the arbiter on the allocator's east side and ``available`` on its west edge, ``read_set[4]`` to ``available[0]`` crossed the block and missed by 23.6 ps at placement, with three gates and about 85 ps of wire.
      - The loop's three ports move to the allocator's west edge, and the egress holding buffers and the arbiter to its west side, beside the ingress lane control. The handles from the east edge reach the holding buffers through a registered path.
-     - Allocator placement: ``read_set`` to ``available`` +0.5 ps. Top placement on the real abstracts: the read set reaches the allocator at 124 ps against 300 ps and ``available`` leaves by 330 ps (runs, top-real-abstracts). Flat timing not yet run.
+     - Allocator placement: ``read_set`` to ``available`` +0.5 ps. Top placement on the real abstracts: the read set reaches the allocator at 124 ps against 300 ps and ``available`` leaves by 330 ps (runs, top-real-abstracts). With the holding buffers' registers loading whenever free, the read set arrives at 283.7 ps and ``available`` leaves by 486.8 ps (commit df5a1fd, runs, top-placement-closed). Flat timing not yet run.
    * - AR-3
      - major
      - At the first top-level placement ``request`` reached the allocator at 620 ps against the 500 ps budget, because ``ingress_valid`` arrives at 355 ps on the west edge and crosses about 140 um to the allocator (setup slack -93.6 ps).
      - The allocator precomputes both outcomes of each lane's commit, so ``request`` only selects at its registers and may arrive at 600 ps. The ingress lane control is placed against the allocator's west side.
-     - Allocator at synthesis: +115.4 ps from ``request`` (commit 374253d). Top placement on planned abstracts: ``request`` arrived at 1,601 ps, with the ingress control pins away from the strip. With the control pins in the strip's middle and the real abstracts it arrives at 626 ps, the latest path starting at the core reset register (runs, top-real-abstracts). Still open.
+     - Allocator at synthesis: +115.4 ps from ``request`` (commit 374253d). Top placement on planned abstracts: ``request`` arrived at 1,601 ps, with the ingress control pins away from the strip. With the control pins in the strip's middle and the real abstracts it arrives at 626 ps, the latest path starting at the core reset register (runs, top-real-abstracts). With a copy of the reset's last stage for each lane's request it arrives at 589.2 ps, and the top places at -2.3 ps (commit df5a1fd, runs, top-placement-closed). Flat timing not yet run.

@@ -98,6 +98,17 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - not run
      - see record
 
+   * - top-placement-closed
+     - df5a1fd
+     - ``corsica_pb``
+     - placement
+     - -2.3
+     - -3.7
+     - not run
+     - not run
+     - not run
+     - see record
+
 Records of the runs that decided something:
 
 * ``first-synthesis.rst``: cell counts of the first synthesis and the value of ``SUBBANKS``
@@ -105,5 +116,6 @@ Records of the runs that decided something:
 * ``partitions-new-outline.rst``: the partitions on their new outlines, the clock tree and the first global route
 * ``top-first-placement.rst``: the top's first placement and global route, with planned abstracts
 * ``top-real-abstracts.rst``: the partitions rebuilt and the top placed on their abstracts, with the control pins in the strip's middle
+* ``top-placement-closed.rst``: the RTL changes that took the top's placement from -383.8 ps to -2.3 ps
 
-The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The placement picture is from the run top-real-abstracts, the congestion picture from top-first-placement.
+The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-placement-closed, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the same run.

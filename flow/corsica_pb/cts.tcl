@@ -108,7 +108,7 @@ foreach side {west east} {
   }
   set node [new_buffer $htree_buffer clk_htree_$side [mean $xs] $die_y]
   [$node findITerm A] connect $bar
-  set net [new_clock_net clk_htree_$side]
+  set net [new_clock_net clk_htree_${side}_taps]
   [$node findITerm Y] connect $net
   foreach iterm $column {
     $iterm connect $net
@@ -118,7 +118,7 @@ foreach side {west east} {
 
 set alloc_pin [dict get $taps $alloc_name]
 lassign [center [$alloc_pin getBBox]] alloc_x alloc_y
-set branch_net [new_clock_net clk_htree_alloc]
+set branch_net [new_clock_net clk_htree_alloc_tap]
 $alloc_pin connect $branch_net
 set branch [new_buffer $htree_buffer clk_htree_alloc $alloc_x [expr {$root_y + [dbu 1.0]}]]
 [$branch findITerm A] connect $bar
@@ -160,7 +160,7 @@ while {1} {
     break
   }
   set cell [odb::dbInst_create $block $delay_master clk_htree_alloc_delay_$delays]
-  set net [new_clock_net clk_htree_alloc_delay_$delays]
+  set net [new_clock_net clk_htree_alloc_delay_${delays}_out]
   set input [$branch findITerm A]
   $input disconnect
   $input connect $net
@@ -211,7 +211,7 @@ while {1} {
     break
   }
   set buffer [odb::dbInst_create $block $chain_master clk_top_chain_$chain]
-  set net [new_clock_net clk_top_chain_$chain]
+  set net [new_clock_net clk_top_chain_${chain}_out]
   set input [$tree_root findITerm A]
   $input disconnect
   $input connect $net
