@@ -10,10 +10,23 @@ def limits(section):
         return tomllib.load(stream)[section]
 
 
-def report(name, value, limit, passed):
+failures = []
+
+
+def check(name, value, limit, passed):
     shown = limit if isinstance(limit, str) else "%.2f" % limit
     print("TARGET %s %.2f %s %s" % (name, value, shown, "PASS" if passed else "FAIL"))
-    sys.exit(0 if passed else 1)
+    if not passed:
+        failures.append(name)
+
+
+def finish():
+    sys.exit(1 if failures else 0)
+
+
+def report(name, value, limit, passed):
+    check(name, value, limit, passed)
+    finish()
 
 
 def cannot_run(name, reason):
@@ -59,3 +72,23 @@ def logic_cells(block):
             continue
         cells.append(inst)
     return cells
+
+
+def flat_figures(name, folder):
+    # The figures of one flat timing run, refused where a level went without
+    # parasitics.
+    path = os.path.join(folder, "figures.tsv")
+    if not os.path.isfile(path):
+        cannot_run(name, "no flat timing figures %s" % path)
+    rows = [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
+    views = [row[1] for row in rows if row[0] == "views"]
+    missing = [" ".join(row[1:3]) for row in rows if row[0] == "parasitics" and row[3] == "none"]
+    if not views:
+        cannot_run(name, "%s names no views" % path)
+    if missing:
+        cannot_run(name, "flat timing ran without parasitics for %s" % ", ".join(missing))
+    print("flat timing on %s views" % ("sign-off" if views[0] == "signoff" else views[0]))
+    for row in rows:
+        if row[0] == "unannotated_drivers":
+            print("unannotated drivers at %s: %s" % (row[1], row[2]))
+    return rows, path
