@@ -324,6 +324,72 @@ The partitions carry M1 rails and M5 straps, with their supply pins on the M5 st
 
 The static IR limit of 3% per rail is shared as 2% for the top and 1% for each partition, because the drops add along the path from the bump to a partition's cells. For IR analysis each ``fakeram_256x128`` draws 4 mW and each ``fakeregfile_128x64`` 2 mW (estimates), which gives 136 mW of macro power and about 1.1 W/mm2 over the die.
 
+Targets outside the sign-off
+----------------------------
+
+The sign-off command judges each level on its own. The targets below either span the hierarchy or are not among its checks, so the project's scripts under scripts/targets/ measure them. The limits stand in scripts/targets/targets.toml, except the port budgets, which are read from each partition's sign-off configuration. Every script prints one line a figure, ``TARGET name value limit PASS`` or ``FAIL``, and exits with an error on a miss and when a database, report or figure it needs is missing. ``make targets`` runs them all on the final databases, and ``make targets-fails`` shows each one failing on its bad input under tests/cases/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 28 24
+
+   * - Target
+     - Limit
+     - Measured on
+     - Script
+   * - SLVT share of cells
+     - 32%, each level
+     - final database (``6_final``)
+     - ``slvt.py``
+   * - hold buffer area
+     - below 10% of the cell area, each level
+     - final database
+     - ``hold_buffers.py``
+   * - starting utilization
+     - 55% (bank), 56% (allocator), within 5% of the target
+     - floorplan database (``2_floorplan``)
+     - ``utilization.py``
+   * - plain channel width
+     - 10 um
+     - the top's floorplan database
+     - ``channels.py``
+   * - tap arrival spread
+     - 20 ps at SS and FF
+     - the top's clock tree database (``4_cts``)
+     - ``tap_spread.tcl``
+   * - insertion delay
+     - 595 ps (``clk``), 714 ps (``axi_clk``)
+     - flat timing
+     - ``insertion_delay.py``
+   * - flop skew across the hierarchy
+     - 100 ps
+     - flat timing
+     - ``skew.py``
+   * - port budgets in every placement
+     - each partition's sign-off budgets
+     - flat timing
+     - ``port_budgets.py``
+   * - static IR drop, top and partition added
+     - 3% per rail
+     - the sign-off ir reports of every level
+     - ``ir_drop.py``
+
+Cells are counted as the sign-off counts cell area, without macros, fill, taps and decaps. An SLVT cell is one of the ``_SL`` library. The hold buffers are the cells that ``repair_timing -hold`` inserts in the clock tree stage, which it names ``holdN``.
+
+The starting utilization is the area of cells, taps and macros over the core on the floorplan database, before placement adds buffers. It holds when it lies within 5% of the target, that is 52.25% to 57.75% for the bank and 53.2% to 58.8% for the allocator. A 5% miss is about 6 um of the bank's height or 4 um of the allocator's, the step at which the outline is worth redrawing. Growth during placement is held to the flow's maximum by the floorplan check in CI. The top has no utilization target, because its die follows from the partitions' outlines and the channels.
+
+A channel is the free space between two facing partition edges, or a partition edge and the die edge, over their common span, with no other partition in it. The strip beside the allocator holds the top's logic and is not a plain channel. On the 426 x 340 um die the plain channels are the 10 um column channel and the 7 um channel rows above and below the allocator, and every bank abuts the die edge.
+
+The tap spread is taken from the rising ``clk`` arrival at the five partition clock pins, with the tree propagated, the 5% derates applied and placement parasitics. Late arrivals are compared with late ones and early with early, so the common path of the tree does not count against the spread.
+
+Flat timing (scripts/flat_timing.tcl, ``make flat-timing``) reads the partitions' and the top's netlists into sta, links the hierarchy and reads the top's SPEF and each copy's SPEF under its instance path, one set a corner. It times the ``func`` mode at SS and FF under the top's constraints, with the 10% derate on the typical-only macros that the partitions' own constraints set. It reports the worst setup and hold slack at each corner and hold on every path from one partition into another, and writes the flop clock arrivals and the partition pin times that the three flat targets read. The final inputs are each level's netlist and extracted SPEF from its sign-off run (build/signoff/NAME/layout/final.v and parasitics/SS.spef and FF.spef). Until every level is routed, ``make flat-timing-estimated`` writes each level's netlist and placement-estimated SPEF from its placed database instead, and its figures are estimates.
+
+The insertion delay is the latest clock arrival at a flip-flop anywhere in the hierarchy, from the ``clk`` port, at either corner. The flop skew is the latest less the earliest flop arrival of one clock, at one corner and under one derate. Macro clock pins and clock gates are not flip-flops.
+
+A port budget counts from the mean clock arrival at the registers of that copy, which the flat run measures midway between the early and late arrival, as the constraints' reference pin does. It is the copy's clock pin arrival plus its own insertion delay. An input's late arrival must not exceed the budget's maximum and its early arrival must not fall below the minimum. At an output, the top's setup required time must leave the partition the period less the output budget and the setup uncertainty, and its hold required time must not exceed the hold uncertainty less the minimum budget. The late input arrival is taken at the loads inside the partition, the early one at the driver outside, and output times at the driver inside, so that the port's own wire always falls on the stricter side. The bank's four copies are judged apart.
+
+The IR figure adds the top's drop on each rail to each partition's, as the sign-off ir check reports them for the worst cell of each level, so it is an upper bound.
+
 Verification
 ------------
 

@@ -11,6 +11,10 @@ set views [expr {[info exists ::env(FLAT_VIEWS)] ? $::env(FLAT_VIEWS) : "signoff
 set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/flat_timing"}]
 file mkdir $out
 
+# Figures are written under temporary names and take their own only when the
+# run ends, so that a failed run leaves none behind.
+file delete -force $out/figures.tsv $out/ports.tsv
+
 proc netlist {level} {
   global views
   if {$views eq "signoff"} {
@@ -57,7 +61,7 @@ link_design $design
 # parasitics, one set a corner
 # Reading a SPEF file under the corner's name appends it to that set, the
 # top's file without a path and each partition's once for every copy.
-set figures [open $out/figures.tsv w]
+set figures [open $out/figures.tsv.part w]
 puts $figures "views\t$views"
 set copies {}
 foreach partition $partition_masters {
@@ -285,7 +289,9 @@ proc merge {times more rule} {
   return $times
 }
 
-set ports [open $out/ports.tsv w]
+# Required times are found for every pin only on request.
+sta::find_requireds
+set ports [open $out/ports.tsv.part w]
 foreach copy $copies {
   set instance [lindex $copy 0]
   set clock_loads {}
@@ -364,5 +370,7 @@ foreach copy $copies {
 }
 close $ports
 close $figures
+file rename -force $out/ports.tsv.part $out/ports.tsv
+file rename -force $out/figures.tsv.part $out/figures.tsv
 puts [read [open $report] 400]
 puts "flat timing: figures in $out/figures.tsv and $out/ports.tsv, reports in $out"
