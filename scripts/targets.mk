@@ -14,8 +14,10 @@ flat_sta = THREADS=$(TARGET_THREADS) $(STA) -no_init -no_splash -exit
 # estimated run stands in while the levels are not routed: flat-views writes
 # each level's netlist and placement estimate from STAGE_LEVEL.
 FLAT_VIEWS ?= signoff
+FLAT_OUT ?= build/flat_timing
+run_flat = mkdir -p $(2) && FLAT_VIEWS=$(1) FLAT_OUT=$(2) $(flat_sta) scripts/flat_timing.tcl > $(2).log 2>&1
 flat-timing:
-	FLAT_VIEWS=$(FLAT_VIEWS) FLAT_OUT=build/flat_timing $(flat_sta) scripts/flat_timing.tcl > build/flat_timing.log
+	$(call run_flat,$(FLAT_VIEWS),$(FLAT_OUT))
 
 STAGE_corsica_bank ?= 4_cts
 STAGE_corsica_alloc ?= 4_cts
@@ -25,14 +27,14 @@ flat-views:
 	  $(OPENROAD) -no_init -no_splash -exit -log build/flat_views_$(level).log scripts/flat_views.tcl &&) true
 
 flat-timing-estimated: flat-views
-	$(MAKE) flat-timing FLAT_VIEWS=build/flat
+	$(call run_flat,build/flat,build/flat_timing_estimated)
 
 # every target
 # Each script runs even when an earlier one fails, and the recipe fails at
 # the end if any did.
 targets:
 	@failed=0; \
-	$(MAKE) --no-print-directory flat-timing || failed=1; \
+	$(call run_flat,$(FLAT_VIEWS),$(FLAT_OUT)) || { failed=1; tail -1 $(FLAT_OUT).log; }; \
 	for level in $(TARGET_LEVELS); do \
 	  $(odb_python) scripts/targets/slvt.py $$level $(TARGET_FINAL) || failed=1; \
 	  $(odb_python) scripts/targets/hold_buffers.py $$level $(TARGET_FINAL) || failed=1; \
@@ -44,9 +46,9 @@ targets:
 	LEVEL=corsica_pb THREADS=$(TARGET_THREADS) $(OPENROAD) -no_init -no_splash -exit scripts/targets/tap_spread.tcl \
 	  > build/tap_spread.log 2>&1; status=$$?; grep -h "^TARGET\|^cannot run\|spread" build/tap_spread.log; \
 	  [ $$status -eq 0 ] || failed=1; \
-	$(PYTHON) scripts/targets/insertion_delay.py || failed=1; \
-	$(PYTHON) scripts/targets/skew.py || failed=1; \
-	$(PYTHON) scripts/targets/port_budgets.py || failed=1; \
+	$(PYTHON) scripts/targets/insertion_delay.py $(FLAT_OUT) || failed=1; \
+	$(PYTHON) scripts/targets/skew.py $(FLAT_OUT) || failed=1; \
+	$(PYTHON) scripts/targets/port_budgets.py $(FLAT_OUT) || failed=1; \
 	$(PYTHON) scripts/targets/ir_drop.py || failed=1; \
 	exit $$failed
 
