@@ -97,6 +97,16 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - not run
      - not run
      - see record
+   * - targets-first
+     - 6a06ffa
+     - flat, all levels
+     - partitions' clock tree, top placement (estimated parasitics)
+     - -2,629.7
+     - -15,003,872
+     - -2,578.9 (SS), -2,466.0 (FF), no top tree
+     - not run
+     - not run
+     - see record
 
 Records of the runs that decided something:
 
@@ -105,5 +115,6 @@ Records of the runs that decided something:
 * ``partitions-new-outline.rst``: the partitions on their new outlines, the clock tree and the first global route
 * ``top-first-placement.rst``: the top's first placement and global route, with planned abstracts
 * ``top-real-abstracts.rst``: the partitions rebuilt and the top placed on their abstracts, with the control pins in the strip's middle
+* ``targets-first.rst``: the target scripts and flat timing on the databases before routing and the top's clock tree
 
 The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The placement picture is from the run top-real-abstracts, the congestion picture from top-first-placement.
