@@ -374,7 +374,7 @@ The sign-off command judges each level on its own. The targets below either span
      - the sign-off ir reports of every level
      - ``ir_drop.py``
 
-Cells are counted as the sign-off counts cell area, without macros, fill, taps and decaps. An SLVT cell is one of the ``_SL`` library. The hold buffers are the cells that ``repair_timing -hold`` inserts in the clock tree stage, which it names ``holdN``.
+Cells are counted as the sign-off counts cell area, without macros, fill, taps and decaps. An SLVT cell is one of the ``_SL`` library, and a share within the limit at every level keeps the whole design within it. The hold buffers are the cells that ``repair_timing -hold`` inserts in the clock tree stage, which it names ``holdN``.
 
 The starting utilization is the area of cells, taps and macros over the core on the floorplan database, before placement adds buffers. It holds when it lies within 5% of the target, that is 52.25% to 57.75% for the bank and 53.2% to 58.8% for the allocator. A 5% miss is about 6 um of the bank's height or 4 um of the allocator's, the step at which the outline is worth redrawing. Growth during placement is held to the flow's maximum by the floorplan check in CI. The top has no utilization target, because its die follows from the partitions' outlines and the channels.
 

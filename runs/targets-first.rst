@@ -127,6 +127,8 @@ The bank's outline is 7 um taller than its starting utilization of 55% needs (th
 
 Every flat figure is dominated by the top's ``clk`` net, which has no tree yet. It reaches the 5,040 top flops and the five partition clock pins unbuffered, so the partitions' clock pins see 1.5 to 2.6 ns at SS and the top's flops up to 4.7 ns. The worst hold between partitions is -1,039 ps from ``u_alloc`` into ``u_bank2`` at SS. These figures say nothing about the design until the H-tree is built. The same untreed placement, used as the bad input of the tap spread, gives a spread of 4,912 ps.
 
+The tap spread reads the top's database with the partitions' abstracts, and those are written from each partition's placed database, before its clock tree. Their ``clk`` pin therefore carries every register's clock pin: 238 fF on the bank and 1,397 fF on the allocator (SS views), against the few fF of a root buffer once the tree is built. On the untreed top this puts the taps at 10.2 to 16.5 ns in openroad, where flat timing on the partitions' netlists gives 1.5 to 2.6 ns. A tree built and timed against these abstracts would be balanced to the wrong loads, so the abstracts must come from the partitions' clock tree databases before the top's tree is built.
+
 The placement-estimated SPEF of both partitions leaves the macro clock branch partly unannotated in flat timing (791 drivers of about 115,000 are unannotated, among them the dummy clock loads whose outputs drive nothing). The clock tree stage gives each chain buffer and its output net the same name (``clk_macro_chain_0``), so sta reads the net's nodes (``clk_macro_chain_0:3``) as pins of the instance and drops them (1,110 warnings STA-1652). An extracted SPEF names them the same way, so it can lose the same wires.
 
 Bad inputs

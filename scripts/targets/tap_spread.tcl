@@ -1,7 +1,9 @@
 source flow/common/open.tcl
-source flow/$level/views.tcl
 source scripts/targets/target.tcl
 set name corsica_pb.tap_spread_ps
+if {[catch {source flow/$level/views.tcl} message]} {
+  target_cannot_run $name $message
+}
 
 # The top's clock tree database, or the one named by TARGET_DB.
 set database [expr {[info exists ::env(TARGET_DB)] ? $::env(TARGET_DB) : "$build_dir/4_cts.odb"}]
