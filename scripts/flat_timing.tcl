@@ -159,7 +159,8 @@ foreach from $copies {
       if {![llength $paths]} {
         continue
       }
-      set slack [expr {1e12 * [[lindex $paths 0] slack]}]
+      # one path a group, so the worst is taken over the groups
+      set slack [expr {1e12 * [tcl::mathfunc::min {*}[lmap path $paths {$path slack}]]}]
       puts $figures [format "boundary_hold\t%s\t%s\t%s\t%.2f" $from_instance $to_instance $corner $slack]
       puts "hold $from_instance to $to_instance at $corner: worst [format %.1f $slack] ps"
       report_checks -path_delay min -scenes $corner -through $outputs -through $inputs \
