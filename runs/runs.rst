@@ -98,7 +98,7 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - not run
      - see record
    * - targets-first
-     - 6a06ffa
+     - c56bc14
      - flat, all levels
      - partitions' clock tree, top placement (estimated parasitics)
      - -2,629.7

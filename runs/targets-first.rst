@@ -1,7 +1,7 @@
 First run of the target scripts
 ===============================
 
-The target scripts of commit 6a06ffa were run on the databases that exist so far, copied from the shared build: both partitions through the clock tree (``4_cts``) and the top through placement (``2_floorplan``, ``3_place``, on the partitions' placed abstracts). No level is routed, the top has no clock tree and no sign-off run has been made, so the final databases that ``make targets`` reads are missing. Each script was therefore run twice: through ``make targets``, where every target that needs a final database, the top's tree, flat timing on sign-off views or a sign-off report fails as it cannot run, and on the stage that exists, given as its stage argument. Flat timing ran on the estimated views (``make flat-timing-estimated``: each level's netlist and placement-estimated SPEF from ``4_cts`` and the top's ``3_place``), in sta with 2 threads, in about 5 minutes.
+The target scripts of commit c56bc14 were run on the databases that exist so far, copied from the shared build: both partitions through the clock tree (``4_cts``) and the top through placement (``2_floorplan``, ``3_place``, on the partitions' placed abstracts). No level is routed, the top has no clock tree and no sign-off run has been made, so the final databases that ``make targets`` reads are missing. Each script was therefore run twice: through ``make targets``, where every target that needs a final database, the top's tree, flat timing on sign-off views or a sign-off report fails as it cannot run, and on the stage that exists, given as its stage argument. Flat timing ran on the estimated views (``make flat-timing-estimated``: each level's netlist and placement-estimated SPEF from ``4_cts`` and the top's ``3_place``), in sta with 2 threads, in about 5 minutes.
 
 Results
 -------
