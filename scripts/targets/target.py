@@ -81,6 +81,11 @@ def flat_figures(name, folder):
     if not os.path.isfile(path):
         cannot_run(name, "no flat timing figures %s" % path)
     rows = [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
+    fields = {"views": 2, "copy": 3, "parasitics": 4, "unannotated_drivers": 3, "boundary_hold": 5,
+              "latency": 7, "register_mean": 6, "clock_pin": 5}
+    for row in rows:
+        if fields.get(row[0]) != len(row):
+            cannot_run(name, "%s: unparsed line %s" % (path, " ".join(row)))
     views = [row[1] for row in rows if row[0] == "views"]
     missing = [" ".join(row[1:3]) for row in rows if row[0] == "parasitics" and row[3] == "none"]
     if not views:
