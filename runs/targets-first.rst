@@ -134,7 +134,7 @@ The placement-estimated SPEF of both partitions leaves the macro clock branch pa
 Bad inputs
 ----------
 
-``make targets-fails`` ran the 14 cases under tests/cases/, and each script failed on its case as it should: every bank cell swapped to SLVT (100%), 5,000 more ``holdN`` cells in the allocator (11.82%), 2,000 um2 more cells in the allocator's floorplan (74.54%), the allocator moved 5 um south (a 12 um channel), the untreed top as a clock tree database (4,912 ps) and a missing one, flat timing without netlists, figures with a 640 ps insertion delay, a 160 ps skew and a bank input 400 ps after its register mean (-44.4 ps margin), IR reports that add to 3.1% on VDD, missing IR reports, and a figures file with a truncated line.
+``make targets-fails`` made 14 runs on the cases under tests/cases/ and on missing inputs, and each script failed as it should: every bank cell swapped to SLVT (100%), 5,000 more ``holdN`` cells in the allocator (11.82%), 2,000 um2 more cells in the allocator's floorplan (74.54%), the allocator moved 5 um south (a 12 um channel), the untreed top as a clock tree database (4,912 ps) and a missing one, flat timing without netlists, figures with a 640 ps insertion delay, a 160 ps skew and a bank input 400 ps after its register mean (-44.4 ps margin), IR reports that add to 3.1% on VDD, missing IR reports, and a figures file with a truncated line.
 
 Not run
 -------
