@@ -97,7 +97,16 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - not run
      - not run
      - see record
-
+   * - targets-first
+     - c56bc14
+     - flat, all levels
+     - partitions' clock tree, top placement (estimated parasitics)
+     - -2,629.7
+     - -15,003,872
+     - -2,578.9 (SS), -2,466.0 (FF), no top tree
+     - not run
+     - not run
+     - see record
    * - top-placement-closed
      - df5a1fd
      - ``corsica_pb``
@@ -117,5 +126,6 @@ Records of the runs that decided something:
 * ``top-first-placement.rst``: the top's first placement and global route, with planned abstracts
 * ``top-real-abstracts.rst``: the partitions rebuilt and the top placed on their abstracts, with the control pins in the strip's middle
 * ``top-placement-closed.rst``: the RTL changes that took the top's placement from -383.8 ps to -2.3 ps
+* ``targets-first.rst``: the target scripts and flat timing on the databases before routing and the top's clock tree
 
 The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-placement-closed, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the same run.
