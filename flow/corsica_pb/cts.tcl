@@ -49,9 +49,22 @@ dict for {name iterm} $taps {
 
 # top register tree
 # The tool builds the tree of the top's own registers and clock gates, the
-# divider's gate and the axi_clk tree behind it included.
+# divider's gate and the axi_clk tree behind it included. Its cloning of
+# clock gates crashes on this netlist (a segmentation fault in
+# cloneClockGaters) and leaves fixed gates alone, so the gates are held FIRM
+# while the tree is built.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend gates $inst
+  }
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets {*}$clock_tree_options
+foreach inst $gates {
+  $inst setPlacementStatus PLACED
+}
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 

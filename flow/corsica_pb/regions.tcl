@@ -69,30 +69,3 @@ add_registers $slots {gen_ingress*gen_slot*}
 set loop [strip_box loop [expr {$alloc_west - $loop_width}] $alloc_west]
 add_registers $loop {gen_ingress*waiting_q* gen_ingress*head_slot_q* gen_ingress*write_slot_q*
   gen_ingress*ready_q* gen_egress* free_handle* bank_read_*}
-
-# central channel under the strip
-# The bus pins lie on the south edge under the south-east bank and run up
-# over it on M7 to the register block at the strip's east end. Left free,
-# the placer pulls the bus registers down the channel toward them, which
-# spreads the divided clock's sinks over 160 um and makes the tree builder
-# clone the divider's gate. The channel below the strip is therefore kept
-# free of cells but for its top rows.
-set channel_keep 10.0
-set channel_x0 [[$block getDieArea] xMin]
-set channel_x1 [[$block getDieArea] xMax]
-set die_middle [expr {[[$block getDieArea] xMax] / 2}]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] getName] ne "corsica_bank" || [$box yMin] > $die_center} {
-    continue
-  }
-  if {[$box xMax] <= $die_middle} {
-    set channel_x0 [expr {max($channel_x0, [$box xMax])}]
-  } else {
-    set channel_x1 [expr {min($channel_x1, [$box xMin])}]
-  }
-}
-odb::dbBlockage_create $block $channel_x0 [[$block getDieArea] yMin] $channel_x1 \
-  [expr {$strip_bottom - [dbu $channel_keep]}]
-puts [format "channel blockage %.1f to %.1f um below %.1f um" [microns $channel_x0] [microns $channel_x1] \
-  [microns [expr {$strip_bottom - [dbu $channel_keep]}]]]
