@@ -97,9 +97,13 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # In the flow scan_en is timed at the core rate, although it only changes
 # between shift and capture at the tester's 100 MHz. It gets the ten core
 # cycles of one shift period there, with hold at the launching edge.
+# The divided clock's registers count the same ten core cycles as five of
+# its own, with both checks taken at the capturing clock.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -setup -end 5 -from [get_ports scan_en] -to [get_clocks axi_clk]
+  set_multicycle_path -hold -end 4 -from [get_ports scan_en] -to [get_clocks axi_clk]
 }
 
 # resets

@@ -203,18 +203,54 @@ proc partition_register_mean {corner property} {
   return [mean $arrivals]
 }
 
-set tree_root ""
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && $inst ne $root} {
-    set tree_root $inst
+# The tool's trees under clk (one for the clock gates, one for the free
+# registers) and the divider's gate hang on one head buffer at the port, so
+# a delay chain in front of it moves them all.
+set divider_gate ""
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *clock_divider* [$inst getName]]} {
+    set divider_gate $inst
   }
 }
-if {$tree_root eq ""} {
-  error "no root buffer of the top's register tree on clk"
+if {$divider_gate eq ""} {
+  error "no clock gate in the clock divider"
 }
 set chain_master [$db findMaster $clock_root_buffer]
+lassign [center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] port_x port_y
+set head [new_buffer $clock_root_buffer clk_top_head $port_x [expr {$port_y + [dbu 1.0]}]]
+set head_net [new_clock_net clk_top_head_out]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+    $iterm disconnect
+    $iterm connect $head_net
+  }
+}
+[$head findITerm A] connect $clock_net
+[$head findITerm Y] connect $head_net
+
+proc insert_ahead {target name} {
+  global block chain_master
+  set input [$target findITerm A]
+  if {$input eq "NULL"} {
+    set input [$target findITerm CLK]
+  }
+  set upstream [$input getNet]
+  set buffer [odb::dbInst_create $block $chain_master $name]
+  set net [new_clock_net ${name}_out]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $upstream
+  lassign [$target getLocation] x y
+  $buffer setLocation $x [expr {$y + [dbu 0.27]}]
+  $buffer setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+  return $buffer
+}
+
 set chain 0
+set tree_root $head
 while {1} {
   set target [partition_register_mean slow arrival_max_rise]
   set top_mean [mean_clock_arrival clk slow]
@@ -223,20 +259,39 @@ while {1} {
   if {$gap < $htree_delay_step || $chain >= 16} {
     break
   }
-  set buffer [odb::dbInst_create $block $chain_master clk_top_chain_$chain]
-  set net [new_clock_net clk_top_chain_${chain}_out]
-  set input [$tree_root findITerm A]
-  $input disconnect
-  $input connect $net
-  [$buffer findITerm Y] connect $net
-  [$buffer findITerm A] connect $clock_net
-  lassign [$tree_root getLocation] x y
-  $buffer setLocation $x [expr {$y + [dbu [expr {0.27 * ($chain + 1)}]]}]
-  $buffer setPlacementStatus PLACED
-  set tree_root $buffer
+  set tree_root [insert_ahead $tree_root clk_top_chain_$chain]
   incr chain
-  detailed_placement
-  estimate_parasitics -placement
+}
+
+# divided clock
+# The tool balances the gated branches of clk and the tree of axi_clk each
+# on its own, which left the divider's gate at the end of a long branch
+# (667 ps) and the bus registers 560 ps behind the core registers. The gate
+# is taken onto the head's net instead, with delay buffers in front until
+# the two clocks' registers meet.
+set gate_clock [$divider_gate findITerm CLK]
+set old_net [$gate_clock getNet]
+$gate_clock disconnect
+$gate_clock connect $head_net
+if {[llength [$old_net getITerms]] == 1} {
+  set old_driver [[lindex [$old_net getITerms] 0] getInst]
+  puts "removed [$old_driver getName], which drove only the divider's gate"
+  odb::dbInst_destroy $old_driver
+  odb::dbNet_destroy $old_net
+}
+estimate_parasitics -placement
+set divider_chain 0
+set divider_root $divider_gate
+while {1} {
+  set core_mean [mean_clock_arrival clk slow]
+  set bus_mean [mean_clock_arrival axi_clk slow]
+  set gap [expr {$core_mean - $bus_mean}]
+  puts [format "axi_clk registers at %.1f ps, clk registers at %.1f ps, %d divider buffers" $bus_mean $core_mean $divider_chain]
+  if {$gap < $htree_delay_step || $divider_chain >= 16} {
+    break
+  }
+  set divider_root [insert_ahead $divider_root clk_divider_chain_$divider_chain]
+  incr divider_chain
 }
 
 # constraints against the built tree
@@ -276,10 +331,10 @@ foreach corner $corners property {arrival_max_rise arrival_min_rise} {
   set arrivals [dict values [tap_arrivals $property]]
   set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
   puts $channel [format "%s: taps %s, spread %.1f ps" $corner [tap_arrivals $property] $spread]
-  puts $channel [format "%s: top registers at %.1f ps, partition registers at %.1f ps" $corner \
-    [mean_clock_arrival clk $corner] [partition_register_mean $corner $property]]
+  puts $channel [format "%s: clk registers at %.1f ps, axi_clk registers at %.1f ps, partition registers at %.1f ps" \
+    $corner [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner] [partition_register_mean $corner $property]]
 }
-puts $channel "allocator branch delay cells: $delays, top tree chain buffers: $chain"
+puts $channel "allocator branch delay cells: $delays, top tree chain buffers: $chain, divider chain buffers: $divider_chain"
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
