@@ -28,6 +28,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and axi_clk registers, open while the launching clock is low"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]

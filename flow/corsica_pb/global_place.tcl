@@ -29,5 +29,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+source flow/$level/scan_stitch.tcl
+
 write_db $build_dir/3_1_global_place.odb
 finish_stage global_place

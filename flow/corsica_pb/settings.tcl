@@ -41,3 +41,11 @@ set place_density 0.55
 set handle_width 12.0
 set loop_width 20.0
 set west_free_width 43.0
+
+# scan
+# The top's own chains take the last port indices, after the partitions'.
+# A chain that changes clock gets a lockup latch, which holds the launching
+# flop's data for half a cycle against the later divided clock.
+set scan_chains 4
+set scan_lockup_master DLLx1_ASAP7_75t_R
+set scan_sync_first_stages {u_reset_control.u_core_sync.first_q* u_reset_control.u_bus_sync.first_q*}

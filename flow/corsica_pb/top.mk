@@ -48,7 +48,8 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v constraints/corsica_pb.sdc 
   $(TOP_FLOW)/pdn.tcl $(if $(PARTITION_LEFS),,$(TOP_ABSTRACTS))
 	$(call run_openroad,corsica_pb,$(@D)/2_floorplan,$(TOP_FLOW)/floorplan.tcl)
 
-$(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/regions.tcl
+$(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/regions.tcl \
+  $(TOP_FLOW)/scan_stitch.tcl
 	$(call run_openroad,corsica_pb,$(@D)/3_1_global_place,$(TOP_FLOW)/global_place.tcl)
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_1_global_place.odb $(TOP_FLOW)/place.tcl
