@@ -221,13 +221,21 @@ proc release_output {bterm} {
 
 # stitching
 # A lockup latch goes wherever the clock changes along a chain. It is
-# clocked by the launching flop, open while that clock is low, and stands
-# at that flop until legalization.
+# clocked by the launching flop and open while that clock is low. It stands
+# at the capturing flop, because at the core rate its output has only the
+# half cycle to the next edge of axi_clk, while its input has a whole cycle
+# for the long shift-only hop.
 set lockup_master [$db findMaster $scan_lockup_master]
 if {$lockup_master eq "NULL"} {
   error "scan stitch: no master $scan_lockup_master"
 }
+set hop_master [$db findMaster $scan_hop_buffer]
+if {$hop_master eq "NULL"} {
+  error "scan stitch: no master $scan_hop_buffer"
+}
+set hop_limit [dbu $scan_hop_limit]
 set lockups 0
+set hop_buffers 0
 set start 0
 for {set chain $chain_base} {$chain <= $last_chain} {incr chain} {
   set index [expr {$chain - $chain_base}]
@@ -239,15 +247,30 @@ for {set chain $chain_base} {$chain <= $last_chain} {incr chain} {
   set previous [[scan_port "scan_in\[$chain\]"] getNet]
   set previous_inst NULL
   set chain_lockups 0
+  set chain_hops 0
   foreach inst $members {
+    if {$previous_inst ne "NULL"} {
+      lassign [$previous_inst getLocation] from_x from_y
+      lassign [$inst getLocation] to_x to_y
+      if {abs($to_x - $from_x) + abs($to_y - $from_y) > $hop_limit} {
+        set name "scan_hop_${chain}_$chain_hops"
+        set buffer [odb::dbInst_create $block $hop_master $name]
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $block ${name}_y]
+        [$buffer findITerm Y] connect $previous
+        $buffer setLocation $from_x $from_y
+        $buffer setPlacementStatus PLACED
+        incr chain_hops
+      }
+    }
     if {$previous_inst ne "NULL" && $domain_of([$previous_inst getName]) ne $domain_of([$inst getName])} {
       set name "scan_lockup_${chain}_$chain_lockups"
       set latch [odb::dbInst_create $block $lockup_master $name]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-      set previous [odb::dbNet_create $block $name]
+      set previous [odb::dbNet_create $block ${name}_q]
       [$latch findITerm Q] connect $previous
-      $latch setLocation {*}[$previous_inst getLocation]
+      $latch setLocation {*}[$inst getLocation]
       $latch setPlacementStatus PLACED
       puts "scan chain $chain: lockup $name from $domain_of([$previous_inst getName]) [$previous_inst getName] to $domain_of([$inst getName]) [$inst getName]"
       incr chain_lockups
@@ -264,12 +287,13 @@ for {set chain $chain_base} {$chain <= $last_chain} {incr chain} {
   release_output $scan_out
   $scan_out connect $previous
   incr lockups $chain_lockups
-  puts "scan chain $chain: [llength $members] flops, $chain_lockups lockup latches"
+  incr hop_buffers $chain_hops
+  puts "scan chain $chain: [llength $members] flops, $chain_lockups lockup latches, $chain_hops hop buffers"
 }
 if {$start != [llength $walk]} {
   error "scan stitch: [expr {[llength $walk] - $start}] flops left out of the chains"
 }
-puts "scan stitch: $count flops in $scan_chains chains, $lockups lockup latches"
+puts "scan stitch: $count flops in $scan_chains chains, $lockups lockup latches, $hop_buffers hop buffers"
 
-# supplies of the latches
+# supplies of the new cells
 global_connect

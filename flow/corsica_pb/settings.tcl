@@ -48,4 +48,8 @@ set west_free_width 43.0
 # flop's data for half a cycle against the later divided clock.
 set scan_chains 4
 set scan_lockup_master DLLx1_ASAP7_75t_R
+# A hop longer than this gets a buffer at the launching flop, so that the
+# flop's functional net does not carry the hop's wire.
+set scan_hop_limit 20.0
+set scan_hop_buffer BUFx4_ASAP7_75t_L
 set scan_sync_first_stages {u_reset_control.u_core_sync.first_q* u_reset_control.u_bus_sync.first_q*}
