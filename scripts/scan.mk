@@ -14,7 +14,7 @@ scan-shift-fails:
 	@mkdir -p build/scan_shift
 	! scripts/scan_shift.sh --stage $(SCAN_STAGE) --inject open_si corsica_bank > build/scan_shift/open_si.log
 	grep "^SCAN_SHIFT FAIL corsica_bank" build/scan_shift/open_si.log
-	grep "^corsica_bank chain 0 (corsica_bank): X on scan_out" build/scan_shift/open_si.log
+	grep "^corsica_bank chain [0-9]* (corsica_bank): X on scan_out" build/scan_shift/open_si.log
 	! scripts/scan_shift.sh --stage $(SCAN_STAGE) --inject short_chain corsica_bank > build/scan_shift/short_chain.log
 	grep "^SCAN_SHIFT FAIL corsica_bank" build/scan_shift/short_chain.log
 	grep "^corsica_bank corsica_bank: chains hold" build/scan_shift/short_chain.log

@@ -72,21 +72,32 @@ grep -q "^module DLLx1_ASAP7_75t_R" "$build/cells.v" || fail "the lockup latch h
 
 # netlists
 # The final netlist is the one the flow writes. An earlier stage's is
-# written here from its database.
-netlist() {
-  local level=$1
-  local file=build/$level/$stage.v
+# written here from its database, once for every level that reads it.
+declare -A netlist_of netlist_error
+needed=("${levels[@]}")
+[[ " ${levels[*]} " == *" corsica_pb "* ]] && needed+=(corsica_bank corsica_alloc)
+for block in $(printf "%s\n" "${needed[@]}" | sort -u); do
+  file=build/$block/$stage.v
   if [ "$stage" != 6_final ]; then
-    local database=build/$level/$stage.odb
-    [ -f "$database" ] || { echo "missing $database"; return 1; }
-    file=$build/$level/$stage.v
-    mkdir -p "$build/$level"
-    DATABASE=$database NETLIST=$file openroad -no_init -no_splash -threads 2 -exit scripts/scan_netlist.tcl \
-      > "$build/$level/netlist.log" 2>&1 || { echo "write_verilog failed, see $build/$level/netlist.log"; return 1; }
+    database=build/$block/$stage.odb
+    file=$build/netlists/$block.$stage.v
+    mkdir -p "$build/netlists"
+    if [ ! -f "$database" ]; then
+      netlist_error[$block]="missing $database"
+      continue
+    fi
+    if ! DATABASE=$database NETLIST=$file openroad -no_init -no_splash -threads 2 -exit scripts/scan_netlist.tcl \
+      > "$build/netlists/$block.log" 2>&1; then
+      netlist_error[$block]="write_verilog failed, see $build/netlists/$block.log"
+      continue
+    fi
   fi
-  [ -f "$file" ] || { echo "missing $file"; return 1; }
-  echo "$file"
-}
+  if [ -f "$file" ]; then
+    netlist_of[$block]=$file
+  else
+    netlist_error[$block]="missing $file"
+  fi
+done
 
 case_level=""
 if [ -n "$inject" ]; then
@@ -94,81 +105,81 @@ if [ -n "$inject" ]; then
   [ -f "$case_file" ] || fail "no case $case_file"
   case_level=$(sed -n '1s/^# //p' "$case_file")
   [ -n "$case_level" ] || fail "case $inject names no level on its first line"
+  [ -n "${netlist_of[$case_level]:-}" ] || fail "case $inject: ${netlist_error[$case_level]:-no netlist of $case_level}"
+  copy=$build/netlists/$case_level.$inject.v
+  sed -f "$case_file" "${netlist_of[$case_level]}" > "$copy"
+  cmp -s "${netlist_of[$case_level]}" "$copy" && fail "case $inject changed nothing in ${netlist_of[$case_level]}"
+  echo "injected $case_file into $copy"
+  netlist_of[$case_level]=$copy
 fi
 
+status=0
 level_fail() {
   echo "SCAN_SHIFT FAIL $level: $*"
   status=1
 }
 
-status=0
+# Each level is compiled in turn, and the simulations then run side by side.
+declare -A level_owners level_cycles level_pid
 for level in "${levels[@]}"; do
   level_build=$build/$level
   mkdir -p "$level_build"
+  case $level in
+    corsica_pb) blocks=(corsica_pb corsica_bank corsica_alloc) ;;
+    *) blocks=("$level") ;;
+  esac
+  netlists=()
+  for block in "${blocks[@]}"; do
+    [ -n "${netlist_of[$block]:-}" ] || { level_fail "${netlist_error[$block]}"; continue 2; }
+    netlists+=("${netlist_of[$block]}")
+  done
 
   owners=()
-  netlists=()
   case $level in
     corsica_pb)
-      bank=$(netlist corsica_bank) || { level_fail "$bank"; continue; }
-      alloc=$(netlist corsica_alloc) || { level_fail "$alloc"; continue; }
-      top=$(netlist corsica_pb) || { level_fail "$top"; continue; }
-      netlists=("$top" "$bank" "$alloc")
+      bank=${netlist_of[corsica_bank]}
       for ((index = 0; index < banks; index++)); do
         owners+=(--owner "u_bank$index:$bank:corsica_bank:$((index * bank_chains)):$bank_chains")
       done
-      owners+=(--owner "u_alloc:$alloc:corsica_alloc:$((banks * bank_chains)):$alloc_chains")
-      owners+=(--owner "corsica_pb:$top:corsica_pb:$((banks * bank_chains + alloc_chains)):$top_chains")
+      owners+=(--owner "u_alloc:${netlist_of[corsica_alloc]}:corsica_alloc:$((banks * bank_chains)):$alloc_chains")
+      owners+=(--owner "corsica_pb:${netlist_of[corsica_pb]}:corsica_pb:$((banks * bank_chains + alloc_chains)):$top_chains")
       ;;
-    corsica_bank)
-      bank=$(netlist corsica_bank) || { level_fail "$bank"; continue; }
-      netlists=("$bank")
-      owners+=(--owner "corsica_bank:$bank:corsica_bank:0:$bank_chains")
-      ;;
-    corsica_alloc)
-      alloc=$(netlist corsica_alloc) || { level_fail "$alloc"; continue; }
-      netlists=("$alloc")
-      owners+=(--owner "corsica_alloc:$alloc:corsica_alloc:0:$alloc_chains")
-      ;;
+    corsica_bank) owners+=(--owner "corsica_bank:${netlist_of[corsica_bank]}:corsica_bank:0:$bank_chains") ;;
+    corsica_alloc) owners+=(--owner "corsica_alloc:${netlist_of[corsica_alloc]}:corsica_alloc:0:$alloc_chains") ;;
   esac
-
-  # bad input
-  # The case edits a copy of its level's own netlist, which the top then
-  # reads too.
-  if [ -n "$case_level" ]; then
-    for index in "${!netlists[@]}"; do
-      file=${netlists[$index]}
-      if [ "$(sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' "$file" | head -n 1)" = "$case_level" ]; then
-        copy=$level_build/$case_level.injected.v
-        sed -f "$case_file" "$file" > "$copy"
-        cmp -s "$file" "$copy" && { level_fail "case $inject changed nothing in $file"; continue 2; }
-        echo "injected $case_file into $copy"
-        netlists[$index]=$copy
-        for owner in "${!owners[@]}"; do
-          owners[$owner]=${owners[$owner]//$file/$copy}
-        done
-      fi
-    done
-  fi
 
   python3 scripts/scan_shift.py models --library "$build/cells.v" --library "$build/macros.v" \
     $(printf -- "--netlist %s " "${netlists[@]}") --output "$level_build/models.v" > "$level_build/models.log" \
     || { level_fail "$(cat "$level_build/models.log")"; continue; }
   cycles=$(python3 scripts/scan_shift.py cycles "${owners[@]}") || { level_fail "$cycles"; continue; }
   chains=$(python3 scripts/scan_shift.py chains "${owners[@]}") || { level_fail "$chains"; continue; }
-
-  level_start=$(date +%s)
   iverilog -g2012 -o "$level_build/scan_shift.vvp" -s scan_shift_tb -DSCAN_DUT="$level" \
     -Pscan_shift_tb.CHAINS="$chains" -Pscan_shift_tb.CYCLES="$cycles" \
     tests/scan_shift_tb.sv "${netlists[@]}" "$build/cells.v" "$build/macros.v" "$level_build/models.v" \
     > "$level_build/compile.log" 2>&1 || { level_fail "iverilog failed, see $level_build/compile.log"; continue; }
+
   rm -f "$level_build/trace.txt"
-  timeout 3600 vvp -n "$level_build/scan_shift.vvp" +trace="$level_build/trace.txt" > "$level_build/sim.log" 2>&1 \
-    || { level_fail "vvp failed, see $level_build/sim.log"; continue; }
+  (
+    level_start=$(date +%s)
+    timeout 3600 vvp -n "$level_build/scan_shift.vvp" +trace="$level_build/trace.txt" > "$level_build/sim.log" 2>&1 \
+      && result=0 || result=$?
+    echo "$(($(date +%s) - level_start))" > "$level_build/seconds"
+    exit $result
+  ) &
+  level_pid[$level]=$!
+  level_owners[$level]="${owners[*]}"
+  level_cycles[$level]=$cycles
+done
+
+for level in "${levels[@]}"; do
+  [ -n "${level_pid[$level]:-}" ] || continue
+  level_build=$build/$level
+  wait "${level_pid[$level]}" || { level_fail "vvp failed, see $level_build/sim.log"; continue; }
   grep -q "^SCAN_TB DONE" "$level_build/sim.log" || { level_fail "the bench did not finish, see $level_build/sim.log"; continue; }
-  python3 scripts/scan_shift.py check --level "$level" --trace "$level_build/trace.txt" --cycles "$cycles" \
-    "${owners[@]}" || status=1
-  echo "$level: $chains chains over $cycles cycles, simulated in $(($(date +%s) - level_start)) s"
+  read -r -a owners <<< "${level_owners[$level]}"
+  python3 scripts/scan_shift.py check --level "$level" --trace "$level_build/trace.txt" \
+    --cycles "${level_cycles[$level]}" "${owners[@]}" || status=1
+  echo "$level: simulated in $(cat "$level_build/seconds") s"
 done
 
 echo "scan shift took $(($(date +%s) - start)) s"
