@@ -227,6 +227,38 @@ Scan
 
 Every flip-flop is a scan flip-flop (``SDFHx1`` and its sizes), swapped in after synthesis and stitched by location after global placement. The chains are balanced in length over all levels. Each bank has two chains, the allocator eight and the top four, 20 in all at the top's ports. ``SDFHx1`` has only an inverting output, so every chain inverts at each stage. No chain ends on the first stage of a synchronizer. The top's chains that pass both ``clk`` and ``axi_clk`` registers get a lockup latch at each change of clock.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Chains of
+     - Path at the top
+   * - 0 to 7
+     - ``u_bank0`` to ``u_bank3``, two each
+     - through the partition's own ``scan_in`` and ``scan_out``
+   * - 8 to 15
+     - ``u_alloc``
+     - through the partition's own ``scan_in`` and ``scan_out``
+   * - 16 to 19
+     - the top's own flops
+     - stitched at the top
+
+Each block's flops are shared over its chains as evenly as possible, so that the chains of one block differ by at most one flop. The flops are walked in a serpentine over horizontal bands of 10 um, and each chain starts at the flop nearest its ``scan_in`` pin and ends at the one nearest its ``scan_out`` pin, so that the functional path from the last flop to the port stays short. The long hops between them are used only in shift. Because ``SDFHx1`` has one output, a flop's functional net also carries the hop to the next flop's ``SI``. At the top, every hop longer than 20 um therefore starts with a buffer (``BUFx4_ASAP7_75t_L``, named ``scan_hop_*``) at the launching flop.
+
+At the top the ``clk`` flops are walked first and the ``axi_clk`` flops (the register bus's read data and handshake registers, the thresholds, the status clears and the register-bus reset registers) after them, and the walk is cut into chains 16 to 19. The ``axi_clk`` flops therefore close chain 19, which ends on the ``axi_clk`` flop nearest its pin and changes clock exactly once. A lockup latch (``DLLx1_ASAP7_75t_R``, named ``scan_lockup_*``) stands there. It is clocked by the launching ``clk`` flop's clock and is open while that clock is low. In shift the divider's gate is open, so ``axi_clk`` follows ``clk`` late by the gate and its tree, and the latch holds the launched bit for the half cycle that covers this skew. The latch is placed at the capturing flop, because in functional timing its output has only the half cycle to the next ``axi_clk`` edge, while its input has a whole cycle for the long hop.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_shift.sh`` (``make scan-shift``) simulates a level's final netlist in Icarus, the top with the netlists of both partitions. The standard cells are modelled from the functions in the kit's Liberty, the clock gates by a written model, and the macros as empty views. ``clk`` runs at 100 MHz with ``scan_en`` high, and every other input is left unknown, so only a complete chain delivers known bits. Each chain receives its own 31-bit LFSR sequence for twice the expected chain length plus 128 cycles. A level passes when every chain meets these conditions:
+
+* ``scan_out`` repeats the chain's own sequence after some number of cycles, inverted when that number is odd, and holds no unknown bit once the chain has filled.
+* That number, the chain's length, is the block's count of scan flops in the netlist divided by its chains, rounded either way.
+* The chains of each block together hold every scan flop of the block, for each partition instance at the top too.
+
+The script prints one ``SCAN_SHIFT PASS`` or ``SCAN_SHIFT FAIL`` line a level. ``make scan-shift-fails`` breaks one chain of the bank's netlist with each case in ``tests/cases`` (a scan input left open, and a flop fed from ``scan_in[0]``), and passes only when the script fails on both. The simulation does not check shift timing, capture or the chains' order.
+
 Floorplan
 ---------
 

@@ -117,6 +117,16 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - not run
      - not run
      - see record
+   * - scan-shift
+     - c082430 (RTL)
+     - ``corsica_pb``
+     - placement
+     - -240.1
+     - -2,643
+     - not run
+     - not run
+     - not run
+     - see record
 
 Records of the runs that decided something:
 
@@ -127,5 +137,6 @@ Records of the runs that decided something:
 * ``top-real-abstracts.rst``: the partitions rebuilt and the top placed on their abstracts, with the control pins in the strip's middle
 * ``top-placement-closed.rst``: the RTL changes that took the top's placement from -383.8 ps to -2.3 ps
 * ``targets-first.rst``: the target scripts and flat timing on the databases before routing and the top's clock tree
+* ``scan-shift.rst``: the top's own scan chains with their lockup latch and hop buffers, and the scan shift simulation of every level
 
 The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-placement-closed, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the same run.

@@ -1,0 +1,128 @@
+Top scan chains and the scan shift simulation
+=============================================
+
+The top's own chains were stitched for the first time, and every chain of the three levels was shifted in simulation. The partitions' placed databases (``3_place.odb``, stitched by their own flow) and the top's floorplan database were taken from the shared build at the branch point, commit c082430. The top was then placed again in this branch (global placement and placement, 2 threads each), once with the stitching and once without it as the reference. The netlists were written from the three ``3_place.odb`` databases, because no level is routed yet.
+
+Stitching at the top
+--------------------
+
+The stitching step printed these lines (chains 1 to 14 pass through like chains 0 and 15):
+
+.. code-block:: text
+
+   scan chain 0: through u_bank0 scan_in[0] to scan_out[0]
+   scan chain 15: through u_alloc scan_in[7] to scan_out[7]
+   scan stitch: 5052 flops on clk, 90 on axi_clk
+   scan chain 16: 1286 flops, 0 lockup latches, 8 hop buffers
+   scan chain 17: 1286 flops, 0 lockup latches, 9 hop buffers
+   scan chain 18: 1285 flops, 0 lockup latches, 16 hop buffers
+   scan chain 19: lockup scan_lockup_19_0 from clk gen_ingress\[0\].u_ingress_lane.gen_slot\[2\].data_q\[114\]$_DFF_P_ to axi_clk u_reset_control.u_bus_sync.gen_copy\[0\].second_q$_DFF_P_
+   scan chain 19: 1285 flops, 1 lockup latches, 14 hop buffers
+   scan stitch: 5142 flops in 4 chains, 1 lockup latches, 47 hop buffers
+
+Chains 16 to 18 end on ``u_core_sync.gen_copy[1].second_q``, ``u_clock_divider.phase_toggle_q`` and ``bank_read_enable[2]``, and chain 19 on ``u_reset_control.divider_bus_reset_n_q`` (``axi_clk``). No chain ends on a synchronizer's first stage. Chain 16 starts on ``u_core_sync.first_q``, which is allowed.
+
+The first stitched placement put the lockup latch at its launching flop and gave no hop a buffer. The latch's output then missed by 115.2 ps at the core rate, because it crossed the strip with only the half cycle from the falling ``clk`` edge to the next ``axi_clk`` edge:
+
+.. code-block:: text
+
+   Startpoint: scan_lockup_19_0 (negative level-sensitive latch clocked by clk)
+   Endpoint: u_reset_control.u_bus_sync.gen_copy[0].second_q$_DFF_P_
+                               1845.1   data arrival time
+                               1729.9   data required time
+                               -115.2   slack (VIOLATED)
+
+Each flop's ``QN`` also carried the wire to the next flop's ``SI``. The reset copy that starts chain 18 drove a 70 um hop, and its reset paths into the egress lanes lost 110 ps (``QN`` slew 235.9 ps against 29.1 ps). Moving the latch to its capturing flop took its path off the list of misses (TNS -8,940 ps), and its input path now meets with time borrowing (slack 0.00 at ``scan_lockup_19_0/D``). A ``BUFx4_ASAP7_75t_L`` at the launching flop of every hop over 20 um then recovered the reset paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top at placement (SS, ideal clocks)
+     - not stitched
+     - latch at the launching flop, no hop buffers
+     - latch at the capturing flop, hop buffers
+   * - worst slack
+     - -241.5 ps
+     - -241.6 ps
+     - -240.1 ps
+   * - TNS
+     - -1,705 ps
+     - -9,059 ps
+     - -2,643 ps
+   * - endpoints that miss
+     - 48
+     - not counted
+     - 90
+   * - lockup latch to ``u_bus_sync``
+     - no latch
+     - -115.2 ps
+     - met
+   * - reset copy to ``gen_egress[1]`` ``ready_q``
+     - -103.7 ps
+     - -213.4 ps
+     - -111.5 ps
+   * - design area
+     - 117,280 um2
+     - 117,295 um2
+     - 117,293 um2
+
+The worst path (``s_axi_araddr`` to ``s_axi_rdata``) is not a scan path. The 42 new misses are at most 24 ps (``u_bank3/write_data[425]``), on outputs whose flops carry an extra short ``SI`` load. The placement stage of this branch has no setup repair, so they were not repaired here.
+
+Scan shift simulation
+---------------------
+
+``make -f scripts/scan.mk scan-shift SCAN_STAGE=3_place`` ran the three levels side by side in Icarus 13, 100 MHz shift, one LFSR sequence a chain:
+
+.. code-block:: text
+
+   SCAN_SHIFT PASS corsica_bank: 2 chains, lengths 1075 1074, 2278 cycles
+   SCAN_SHIFT PASS corsica_alloc: 8 chains, lengths 1196 1196 1196 1196 1196 1195 1195 1195, 2520 cycles
+   SCAN_SHIFT PASS corsica_pb: 20 chains, lengths 1075 1074 1075 1074 1075 1074 1075 1074 1196 1196 1196 1196 1196 1195 1195 1195 1286 1286 1285 1285, 2700 cycles
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 30 16 18
+
+   * - Level
+     - Scan flops
+     - Chain lengths
+     - Cycles
+     - Simulation
+   * - ``corsica_bank``
+     - 2,149
+     - 1,075 and 1,074
+     - 2,278
+     - 11 s
+   * - ``corsica_alloc``
+     - 9,565
+     - 1,196 (5) and 1,195 (3)
+     - 2,520
+     - 196 s
+   * - ``corsica_pb``
+     - 5,142 own, 23,303 in all
+     - 1,286 (2) and 1,285 (2) own, partitions as above
+     - 2,700
+     - 472 s
+
+The whole target took 498 s, most of it the top's simulation, which also holds both partitions. The chain lengths match the partitions' stitching logs and the top's. The same check on the top with the latch at its capturing flop and no hop buffers also passed, with the same lengths, in 522 s.
+
+``make -f scripts/scan.mk scan-shift-fails SCAN_STAGE=3_place`` passed, because the script failed on both bad inputs of the bank:
+
+.. code-block:: text
+
+   corsica_bank chain 0 (corsica_bank): X on scan_out at the end of the shift
+   SCAN_SHIFT FAIL corsica_bank: 2 chains, lengths - 1074, 2278 cycles
+
+   corsica_bank chain 0 (corsica_bank): 980 flops, corsica_bank shares 2149 flops as 1074 to 1075 a chain
+   corsica_bank corsica_bank: chains hold 2054 of 2149 flops
+   SCAN_SHIFT FAIL corsica_bank: 2 chains, lengths 980 1074, 2278 cycles
+
+Not run
+-------
+
+* The final netlists (``6_final.v``) do not exist yet at any level, so ``make scan-shift`` with its default stage was not run. It fails until they do.
+* Shift timing was not checked. The top has no clock tree yet, so the lockup latch's margin against the real ``axi_clk`` skew and the hold of the hops are unmeasured.
+* signoff was not run on the stitched top. Its structure check needs the latch's ``[[allow]]`` entry, which was added but not yet exercised on a final netlist.
+* The top was built from the floorplan of commit c082430. The later RTL adds reset copies and registers the AXI read address, which changes the flop counts. The stitching finds flops and clocks by query, but it was not run on that RTL.
+* The simulation checks shift only, not capture or the order of flops in a chain.
