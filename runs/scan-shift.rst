@@ -118,11 +118,23 @@ The whole target took 498 s, most of it the top's simulation, which also holds b
    corsica_bank corsica_bank: chains hold 2054 of 2149 flops
    SCAN_SHIFT FAIL corsica_bank: 2 chains, lengths 980 1074, 2278 cycles
 
+Sign-off checks on the placed top
+---------------------------------
+
+``signoff run --only structure`` and ``--only crossings`` were run on the stitched ``3_place.odb`` of the top, through a copy of ``signoff/corsica_pb.toml`` whose ``[files]`` named that database. Structure accepted the lockup latch under its ``[[allow]]`` entry (``note: latches that are listed: 1``) and found no scan port unread or constant. Its two failures are register-bus bits (``s_axi_bresp[0]``, ``s_axi_rresp[0]`` constant, 27 address and data bits unread), not scan. Crossings did not report any chain end. It failed on two items that scan does not touch:
+
+.. code-block:: text
+
+   fail unlisted/func: 40 crossings with no [[crossing]] entry: u_alloc.write_subbank[13] (asynchronous) to u_bank3.write_enable[3] (clk).
+   fail reset/rst_n: rst_n to u_reset_control.u_core_sync.first_q: stage 1 of 2 (u_reset_control.u_core_sync.first_q) must feed one flip-flop of its own clock and nothing else, and feeds u_reset_control.u_core_sync.gen_copy[0].second_q, u_reset_control.u_core_sync.gen_copy[1].second_q, u_reset_control.u_core_sync.gen_copy[2].second_q and 3 more
+
+The second is the core synchronizer's six copies of its second stage, which the reset scheme does not accept. The ``SI`` load that chain 16 puts on ``first_q`` is not among the loads it lists.
+
 Not run
 -------
 
 * The final netlists (``6_final.v``) do not exist yet at any level, so ``make scan-shift`` with its default stage was not run. It fails until they do.
 * Shift timing was not checked. The top has no clock tree yet, so the lockup latch's margin against the real ``axi_clk`` skew and the hold of the hops are unmeasured.
-* signoff was not run on the stitched top. Its structure check needs the latch's ``[[allow]]`` entry, which was added but not yet exercised on a final netlist.
+* No other sign-off check was run, and none on a final netlist.
 * The top was built from the floorplan of commit c082430. The later RTL adds reset copies and registers the AXI read address, which changes the flop counts. The stitching finds flops and clocks by query, but it was not run on that RTL.
 * The simulation checks shift only, not capture or the order of flops in a chain.

@@ -74,6 +74,7 @@ grep -q "^module DLLx1_ASAP7_75t_R" "$build/cells.v" || fail "the lockup latch h
 # The final netlist is the one the flow writes. An earlier stage's is
 # written here from its database, once for every level that reads it.
 declare -A netlist_of netlist_error
+mkdir -p "$build/netlists"
 needed=("${levels[@]}")
 [[ " ${levels[*]} " == *" corsica_pb "* ]] && needed+=(corsica_bank corsica_alloc)
 for block in $(printf "%s\n" "${needed[@]}" | sort -u); do
@@ -81,7 +82,6 @@ for block in $(printf "%s\n" "${needed[@]}" | sort -u); do
   if [ "$stage" != 6_final ]; then
     database=build/$block/$stage.odb
     file=$build/netlists/$block.$stage.v
-    mkdir -p "$build/netlists"
     if [ ! -f "$database" ]; then
       netlist_error[$block]="missing $database"
       continue
@@ -151,8 +151,8 @@ for level in "${levels[@]}"; do
   python3 scripts/scan_shift.py models --library "$build/cells.v" --library "$build/macros.v" \
     $(printf -- "--netlist %s " "${netlists[@]}") --output "$level_build/models.v" > "$level_build/models.log" \
     || { level_fail "$(cat "$level_build/models.log")"; continue; }
-  cycles=$(python3 scripts/scan_shift.py cycles "${owners[@]}") || { level_fail "$cycles"; continue; }
-  chains=$(python3 scripts/scan_shift.py chains "${owners[@]}") || { level_fail "$chains"; continue; }
+  cycles=$(python3 scripts/scan_shift.py cycles "${owners[@]}" 2>&1) || { level_fail "$cycles"; continue; }
+  chains=$(python3 scripts/scan_shift.py chains "${owners[@]}" 2>&1) || { level_fail "$chains"; continue; }
   iverilog -g2012 -o "$level_build/scan_shift.vvp" -s scan_shift_tb -DSCAN_DUT="$level" \
     -Pscan_shift_tb.CHAINS="$chains" -Pscan_shift_tb.CYCLES="$cycles" \
     tests/scan_shift_tb.sv "${netlists[@]}" "$build/cells.v" "$build/macros.v" "$level_build/models.v" \
@@ -178,7 +178,12 @@ for level in "${levels[@]}"; do
   grep -q "^SCAN_TB DONE" "$level_build/sim.log" || { level_fail "the bench did not finish, see $level_build/sim.log"; continue; }
   read -r -a owners <<< "${level_owners[$level]}"
   python3 scripts/scan_shift.py check --level "$level" --trace "$level_build/trace.txt" \
-    --cycles "${level_cycles[$level]}" "${owners[@]}" || status=1
+    --cycles "${level_cycles[$level]}" "${owners[@]}" > "$level_build/check.log" 2>&1 && checked=0 || checked=$?
+  cat "$level_build/check.log"
+  if [ "$checked" -ne 0 ]; then
+    status=1
+    grep -q "^SCAN_SHIFT FAIL" "$level_build/check.log" || echo "SCAN_SHIFT FAIL $level: the check stopped"
+  fi
   echo "$level: simulated in $(cat "$level_build/seconds") s"
 done
 

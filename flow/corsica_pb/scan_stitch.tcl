@@ -1,7 +1,7 @@
 # top scan chains by location
 # The partitions' chains take the low port indices and pass through their
-# instances as the RTL wires them. The top's own flops fill the last
-# $scan_chains chains.
+# instances as the RTL wires them. The top's own flops fill the chains
+# above them.
 set db [ord::get_db]
 set port_count 0
 while {[$block findBTerm "scan_in\[$port_count\]"] ne "NULL"} {
@@ -68,8 +68,7 @@ if {[llength $divider_gates] != 1} {
 }
 set divider_gate [lindex $divider_gates 0]
 
-proc clock_domain {inst} {
-  global divider_gate
+proc clock_domain {inst divider_gate} {
   set net [[$inst findITerm CLK] getNet]
   while {[llength [$net getBTerms]] == 0} {
     set driver NULL
@@ -124,7 +123,7 @@ set flops(clk) {}
 set flops(axi_clk) {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL"} {
-    set domain [clock_domain $inst]
+    set domain [clock_domain $inst $divider_gate]
     set domain_of([$inst getName]) $domain
     lappend flops($domain) $inst
   }
