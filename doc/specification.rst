@@ -251,13 +251,13 @@ At the top the ``clk`` flops are walked first and the ``axi_clk`` flops (the reg
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/scan_shift.sh`` (``make scan-shift``) simulates a level's final netlist in Icarus, the top with the netlists of both partitions. The standard cells are modelled from the functions in the kit's Liberty, the clock gates by a written model, and the macros as empty views. ``clk`` runs at 100 MHz with ``scan_en`` high, and every other input is left unknown, so only a complete chain delivers known bits. Each chain receives its own 31-bit LFSR sequence for twice the expected chain length plus 128 cycles. A level passes when every chain meets these conditions:
+``scripts/scan_shift.sh`` (``make scan-shift``) simulates a level's final netlist in Icarus, the top with the netlists of both partitions. The standard cells are modelled from the functions in the kit's Liberty, the clock gates by a written model, and the macros as empty views. ``clk`` runs at 100 MHz with ``scan_en`` high, and every other input is left unknown, so only a complete chain delivers known bits. At the top the divider's clock gate drives ``axi_clk`` 1 ns late, for the gate and its tree, so that chain 19 shifts correctly only through its lockup latch. Each chain receives its own 31-bit LFSR sequence for twice the expected chain length plus 128 cycles. A level passes when every chain meets these conditions:
 
 * ``scan_out`` repeats the chain's own sequence after some number of cycles, inverted when that number is odd, and holds no unknown bit once the chain has filled.
 * That number, the chain's length, is the block's count of scan flops in the netlist divided by its chains, rounded either way.
 * The chains of each block together hold every scan flop of the block, for each partition instance at the top too.
 
-The script prints one ``SCAN_SHIFT PASS`` or ``SCAN_SHIFT FAIL`` line a level. ``make scan-shift-fails`` breaks one chain of the bank's netlist with each case in ``tests/cases`` (a scan input left open, and a flop fed from ``scan_in[0]``), and passes only when the script fails on both. The simulation does not check shift timing, capture or the chains' order.
+The script prints one ``SCAN_SHIFT PASS`` or ``SCAN_SHIFT FAIL`` line a level. ``make scan-shift-fails`` breaks one chain with each case in ``tests/cases`` (in the bank's netlist a scan input left open and a flop fed from ``scan_in[0]``, in the top's the lockup latch replaced by a buffer), and passes only when the script fails on every case. The simulation does not check shift timing, capture or the chains' order.
 
 Floorplan
 ---------

@@ -9,7 +9,8 @@ SCAN_LEVELS ?= corsica_bank corsica_alloc corsica_pb
 scan-shift:
 	scripts/scan_shift.sh --stage $(SCAN_STAGE) $(SCAN_LEVELS)
 
-# Each case breaks one chain of the bank's netlist, and the script must fail on it.
+# Each case breaks one chain, and the script must fail on it: two in the
+# bank's netlist, and the top's lockup latch replaced by a buffer.
 scan-shift-fails:
 	@mkdir -p build/scan_shift
 	! scripts/scan_shift.sh --stage $(SCAN_STAGE) --inject open_si corsica_bank > build/scan_shift/open_si.log
@@ -18,3 +19,6 @@ scan-shift-fails:
 	! scripts/scan_shift.sh --stage $(SCAN_STAGE) --inject short_chain corsica_bank > build/scan_shift/short_chain.log
 	grep "^SCAN_SHIFT FAIL corsica_bank" build/scan_shift/short_chain.log
 	grep "^corsica_bank corsica_bank: chains hold" build/scan_shift/short_chain.log
+	! scripts/scan_shift.sh --stage $(SCAN_STAGE) --inject no_lockup corsica_pb > build/scan_shift/no_lockup.log
+	grep "^SCAN_SHIFT FAIL corsica_pb" build/scan_shift/no_lockup.log
+	grep "^corsica_pb chain [0-9]* (corsica_pb): pattern arrives after .* a stage passed a bit through" build/scan_shift/no_lockup.log

@@ -7,6 +7,7 @@ from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(L|R|SL)$")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(L|R|SL)$")
+LATE_CLOCK_GATE = re.compile(r"^scan_shift_late_ICGx\w+_ASAP7_75t_(L|R|SL)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)$")
 WINDOW = 64
 
@@ -19,9 +20,13 @@ CLOCK_GATE_MODEL = """module {name} (GCLK, ENA, SE, CLK);
   always @(*)
     if (!CLK)
       enable = ENA | SE;
-  assign GCLK = CLK & enable;
+  assign {delay}GCLK = CLK & enable;
 endmodule
 """
+
+# The divider's gate at the top drives axi_clk this late (ns), for the gate
+# and its tree, so that a change of clock without a lockup latch loses a bit.
+LATE_GATE_DELAY = 1
 
 
 # masters instantiated in each module, and whether any instance has connections
@@ -69,7 +74,9 @@ def write_models(args):
         if master in defined:
             continue
         if CLOCK_GATE.match(master):
-            text.append(CLOCK_GATE_MODEL.format(name=master))
+            text.append(CLOCK_GATE_MODEL.format(name=master, delay=""))
+        elif LATE_CLOCK_GATE.match(master):
+            text.append(CLOCK_GATE_MODEL.format(name=master, delay=f"#{LATE_GATE_DELAY} "))
         elif not masters[master][1]:
             text.append(f"module {master} ();\nendmodule\n")
         else:
@@ -90,31 +97,40 @@ def scan_flops(netlist, module):
 
 # Every SDFH stage inverts, so a chain of odd length returns the pattern
 # inverted. The last window of the output is looked up in the input, and
-# the whole output after the chain has filled must then match.
+# the whole output after the chain has filled must then match. A pattern
+# that arrives with the other polarity has passed a stage in the cycle it
+# was taken, as a change of clock without a lockup latch does.
 def chain_length(inputs, outputs):
     cycles = len(outputs)
     window = outputs[cycles - WINDOW:]
     if any(bit not in "01" for bit in window):
         return None, "X on scan_out at the end of the shift"
+    problem = "pattern not seen on scan_out"
     for parity in (0, 1):
         target = window if parity == 0 else window.translate(str.maketrans("01", "10"))
         position = inputs.find(target)
         while position >= 0:
             length = cycles - WINDOW - position
-            if length >= 1 and length % 2 == parity:
-                expected = inputs[:cycles - length]
-                if parity:
-                    expected = expected.translate(str.maketrans("01", "10"))
-                seen = outputs[length:]
-                if seen == expected:
-                    return length, None
-                unknown = [index for index, bit in enumerate(seen) if bit not in "01"]
-                if unknown:
-                    return length, f"X on scan_out {unknown[0] + length} cycles into the shift"
-                wrong = next(index for index, (a, b) in enumerate(zip(seen, expected)) if a != b)
-                return length, f"pattern breaks {wrong + length} cycles into the shift"
             position = inputs.find(target, position + 1)
-    return None, "pattern not seen on scan_out"
+            if length < 1:
+                continue
+            expected = inputs[:cycles - length]
+            if parity:
+                expected = expected.translate(str.maketrans("01", "10"))
+            seen = outputs[length:]
+            if length % 2 != parity:
+                if seen == expected:
+                    state = "inverted" if parity else "not inverted"
+                    problem = f"pattern arrives after {length} cycles {state}, so a stage passed a bit through"
+                continue
+            if seen == expected:
+                return length, None
+            unknown = [index for index, bit in enumerate(seen) if bit not in "01"]
+            if unknown:
+                return length, f"X on scan_out {unknown[0] + length} cycles into the shift"
+            wrong = next(index for index, (a, b) in enumerate(zip(seen, expected)) if a != b)
+            return length, f"pattern breaks {wrong + length} cycles into the shift"
+    return None, problem
 
 
 # An owner is a level's own logic or one partition instance, with its
@@ -141,12 +157,12 @@ def check_trace(args):
     inputs = [[] for _ in range(chains)]
     lines = Path(args.trace).read_text().split()
     if len(lines) != 2 * args.cycles:
-        print(f"{args.level} FAIL: trace has {len(lines) // 2} of {args.cycles} cycles")
+        print(f"SCAN_SHIFT FAIL {args.level}: trace has {len(lines) // 2} of {args.cycles} cycles")
         return 1
     for cycle in range(args.cycles):
         out_bits, in_bits = lines[2 * cycle], lines[2 * cycle + 1]
         if len(out_bits) != chains or len(in_bits) != chains:
-            print(f"{args.level} FAIL: trace line {cycle} is not {chains} chains wide")
+            print(f"SCAN_SHIFT FAIL {args.level}: trace line {cycle} is not {chains} chains wide")
             return 1
         for chain in range(chains):
             outputs[chain].append(out_bits[chains - 1 - chain].lower())

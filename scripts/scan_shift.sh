@@ -27,7 +27,7 @@ done
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-build=build/scan_shift
+build=build/scan_shift${inject:+/$inject}
 mkdir -p "$build"
 start=$(date +%s)
 
@@ -133,6 +133,19 @@ for level in "${levels[@]}"; do
     [ -n "${netlist_of[$block]:-}" ] || { level_fail "${netlist_error[$block]}"; continue 2; }
     netlists+=("${netlist_of[$block]}")
   done
+
+  # late axi_clk
+  # In zero-delay simulation both clocks would rise together. The divider's
+  # gate is given a model with a delay, so the chain that changes clock is
+  # shifted as the lockup latch must serve it.
+  if [ "$level" = corsica_pb ]; then
+    late=$level_build/corsica_pb.late.v
+    sed 's/^ \(ICG[A-Za-z0-9_]*\) \(\\u_clock_divider\.[^ ]*\) / scan_shift_late_\1 \2 /' "${netlists[0]}" > "$late"
+    gates=$(grep -c "^ scan_shift_late_ICG" "$late" || true)
+    [ "$gates" = 1 ] || { level_fail "$gates clock gates found in the divider"; continue; }
+    netlists[0]=$late
+    netlist_of[corsica_pb]=$late
+  fi
 
   owners=()
   case $level in
