@@ -72,7 +72,7 @@ The worst path (``s_axi_araddr`` to ``s_axi_rdata``) is not a scan path. The 42 
 Scan shift simulation
 ---------------------
 
-``make -f scripts/scan.mk scan-shift SCAN_STAGE=3_place`` ran the three levels side by side in Icarus 13, 100 MHz shift, one LFSR sequence a chain:
+``make -f scripts/scan.mk scan-shift SCAN_STAGE=3_place`` ran the three levels side by side in Icarus 13, 100 MHz shift, one LFSR sequence a chain, with ``axi_clk`` 1 ns late at the top:
 
 .. code-block:: text
 
@@ -93,21 +93,21 @@ Scan shift simulation
      - 2,149
      - 1,075 and 1,074
      - 2,278
-     - 11 s
+     - 12 s
    * - ``corsica_alloc``
      - 9,565
      - 1,196 (5) and 1,195 (3)
      - 2,520
-     - 196 s
+     - 181 s
    * - ``corsica_pb``
      - 5,142 own, 23,303 in all
      - 1,286 (2) and 1,285 (2) own, partitions as above
      - 2,700
-     - 472 s
+     - 466 s
 
-The whole target took 498 s, most of it the top's simulation, which also holds both partitions. The chain lengths match the partitions' stitching logs and the top's. The same check on the top with the latch at its capturing flop and no hop buffers also passed, with the same lengths, in 522 s.
+The whole target took 492 s, most of it the top's simulation, which also holds both partitions. The chain lengths match the partitions' stitching logs and the top's.
 
-``make -f scripts/scan.mk scan-shift-fails SCAN_STAGE=3_place`` passed, because the script failed on both bad inputs of the bank:
+``make -f scripts/scan.mk scan-shift-fails SCAN_STAGE=3_place`` passed in 513 s, because the script failed on all three bad inputs:
 
 .. code-block:: text
 
@@ -117,6 +117,11 @@ The whole target took 498 s, most of it the top's simulation, which also holds b
    corsica_bank chain 0 (corsica_bank): 980 flops, corsica_bank shares 2149 flops as 1074 to 1075 a chain
    corsica_bank corsica_bank: chains hold 2054 of 2149 flops
    SCAN_SHIFT FAIL corsica_bank: 2 chains, lengths 980 1074, 2278 cycles
+
+   corsica_pb chain 19 (corsica_pb): pattern arrives after 1284 cycles inverted, so a stage passed a bit through
+   SCAN_SHIFT FAIL corsica_pb: 20 chains, lengths 1075 1074 1075 1074 1075 1074 1075 1074 1196 1196 1196 1196 1196 1195 1195 1195 1286 1286 1285 -, 2700 cycles
+
+With the delay, the ``axi_clk`` flop after the buffer takes the bit that its ``clk`` neighbour launched in the same cycle, so chain 19 delivers after 1,284 cycles with the polarity of its 1,285 stages. Without the delay both clocks would rise in the same simulation step, and the script would not see the missing latch. That was not run.
 
 Sign-off checks on the placed top
 ---------------------------------
