@@ -138,7 +138,7 @@ The second is the core synchronizer's six copies of its second stage, which the 
 Not run
 -------
 
-* The final netlists (``6_final.v``) do not exist yet at any level, so ``make scan-shift`` with its default stage was not run. It fails until they do.
+* The final netlists (``6_final.v``) do not exist yet at any level. The script with its default stage was run once and printed ``SCAN_SHIFT FAIL corsica_bank: missing build/corsica_bank/6_final.v`` and the same for the other levels, as it must until they are built.
 * Shift timing was not checked. The top has no clock tree yet, so the lockup latch's margin against the real ``axi_clk`` skew and the hold of the hops are unmeasured.
 * No other sign-off check was run, and none on a final netlist.
 * The top was built from the floorplan of commit c082430. The later RTL adds reset copies and registers the AXI read address. The stitching alone was tried on the shared build's global placement of that RTL and gave 5,220 flops (100 on ``axi_clk``), four chains of 1,305, one lockup latch and 46 hop buffers. That top was not placed or simulated here.
