@@ -123,6 +123,22 @@ The whole target took 492 s, most of it the top's simulation, which also holds b
 
 With the delay, the ``axi_clk`` flop after the buffer takes the bit that its ``clk`` neighbour launched in the same cycle, so chain 19 delivers after 1,284 cycles with the polarity of its 1,285 stages. Without the delay both clocks would rise in the same simulation step, and the script would not see the missing latch. That was not run.
 
+On the later RTL
+----------------
+
+The branch was then rebased on f98c0c4, and the top was placed again from the shared build's newer floorplan (the RTL with the egress reset copies and the registered AXI read address), with the same partition databases. Placement there includes setup repair.
+
+.. code-block:: text
+
+   scan stitch: 5120 flops on clk, 100 on axi_clk
+   scan chain 19: lockup scan_lockup_19_0 from clk gen_ingress\[0\].u_ingress_lane.gen_slot\[2\].data_q\[255\]$_DFF_P_ to axi_clk u_reset_control.divider_bus_reset_n_q$_DFF_P_
+   scan stitch: 5220 flops in 4 chains, 1 lockup latches, 42 hop buffers
+   worst slack max -7.23
+   tns max -29.52
+   SCAN_SHIFT PASS corsica_pb: 20 chains, lengths 1075 1074 1075 1074 1075 1074 1075 1074 1196 1196 1196 1196 1196 1195 1195 1195 1305 1305 1305 1305, 2738 cycles
+
+The top's simulation took 469 s. The unstitched placement of that RTL reads -2.3 ps and -3.7 ps (top-placement-closed). The worst stitched paths run from ``egress_handle[34]`` into ``gen_egress[2]``'s ``head_code_q`` and are not scan paths.
+
 Sign-off checks on the placed top
 ---------------------------------
 
@@ -141,5 +157,6 @@ Not run
 * The final netlists (``6_final.v``) do not exist yet at any level. The script with its default stage was run once and printed ``SCAN_SHIFT FAIL corsica_bank: missing build/corsica_bank/6_final.v`` and the same for the other levels, as it must until they are built.
 * Shift timing was not checked. The top has no clock tree yet, so the lockup latch's margin against the real ``axi_clk`` skew and the hold of the hops are unmeasured.
 * No other sign-off check was run, and none on a final netlist.
-* The top was built from the floorplan of commit c082430. The later RTL adds reset copies and registers the AXI read address. The stitching alone was tried on the shared build's global placement of that RTL and gave 5,220 flops (100 on ``axi_clk``), four chains of 1,305, one lockup latch and 46 hop buffers. That top was not placed or simulated here.
+* The bank and the allocator were not rebuilt on the later RTL, and the partitions' levels were simulated only on the databases of c082430.
+* The sign-off checks below ran on the top of c082430, not on the later one.
 * The simulation checks shift only, not capture or the order of flops in a chain.
