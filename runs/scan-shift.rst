@@ -142,7 +142,7 @@ The top's simulation took 469 s. The unstitched placement of that RTL reads -2.3
 Sign-off checks on the placed top
 ---------------------------------
 
-``signoff run --only structure`` and ``--only crossings`` were run on the stitched ``3_place.odb`` of the top, through a copy of ``signoff/corsica_pb.toml`` whose ``[files]`` named that database. Structure accepted the lockup latch under its ``[[allow]]`` entry (``note: latches that are listed: 1``) and found no scan port unread or constant. Its two failures are register-bus bits (``s_axi_bresp[0]``, ``s_axi_rresp[0]`` constant, 27 address and data bits unread), not scan. Crossings did not report any chain end. It failed on two items that scan does not touch:
+``signoff run --only structure`` and ``--only crossings`` were run on the stitched ``3_place.odb`` of the top of c082430, through a copy of ``signoff/corsica_pb.toml`` whose ``[files]`` named that database. Structure accepted the lockup latch under its ``[[allow]]`` entry (``note: latches that are listed: 1``) and found no scan port unread or constant. Its two failures are register-bus bits (``s_axi_bresp[0]``, ``s_axi_rresp[0]`` constant, 27 address and data bits unread), not scan. Crossings did not report any chain end. It failed on two items that scan does not touch:
 
 .. code-block:: text
 
@@ -157,6 +157,6 @@ Not run
 * The final netlists (``6_final.v``) do not exist yet at any level. The script with its default stage was run once and printed ``SCAN_SHIFT FAIL corsica_bank: missing build/corsica_bank/6_final.v`` and the same for the other levels, as it must until they are built.
 * Shift timing was not checked. The top has no clock tree yet, so the lockup latch's margin against the real ``axi_clk`` skew and the hold of the hops are unmeasured.
 * No other sign-off check was run, and none on a final netlist.
-* The bank and the allocator were not rebuilt on the later RTL, and the partitions' levels were simulated only on the databases of c082430.
-* The sign-off checks below ran on the top of c082430, not on the later one.
+* The bank and the allocator were not rebuilt on the later RTL. Their own levels and their part of the top were simulated on the databases of c082430.
+* The sign-off checks ran on the top of c082430, not on the later one.
 * The simulation checks shift only, not capture or the order of flops in a chain.
