@@ -126,6 +126,7 @@ check-floorplan-fails: build/corsica_bank/3_1_global_place.odb
 # top level
 include flow/corsica_pb/top.mk
 include scripts/targets.mk
+include scripts/scan.mk
 
 # project simulations
 .PHONY: subbanks3 reset-x model-tests ci ci-signoff ci-early

@@ -6,19 +6,15 @@ module corsica_sync #(
   output logic [COPIES-1:0] data_out
 );
 
-  logic first_q;
-
-  always_ff @(posedge clk) begin
-    first_q <= data_in;
-  end
-
-  // The second stage is built as equal registers, one for each group of
-  // loads, so that no load waits behind the whole fan-out. Each samples the
-  // settled first stage, as a single second stage would.
+  // Each copy is a two-stage synchronizer of its own, one for each group of
+  // loads, so that no load waits behind the whole fan-out. Where the input
+  // changes close to an edge, two copies can take it one edge apart.
   for (genvar i = 0; i < COPIES; i++) begin : gen_copy
+    logic first_q;
     (* keep *) logic second_q;
 
     always_ff @(posedge clk) begin
+      first_q <= data_in;
       second_q <= first_q;
     end
 

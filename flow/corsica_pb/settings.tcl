@@ -52,4 +52,4 @@ set scan_lockup_master DLLx1_ASAP7_75t_R
 # flop's functional net does not carry the hop's wire.
 set scan_hop_limit 20.0
 set scan_hop_buffer BUFx4_ASAP7_75t_L
-set scan_sync_first_stages {u_reset_control.u_core_sync.first_q* u_reset_control.u_bus_sync.first_q*}
+set scan_sync_first_stages {u_reset_control.u_core_sync.*first_q* u_reset_control.u_bus_sync.*first_q*}
