@@ -1,7 +1,7 @@
 Top clock tree: H-tree to the five taps
 =======================================
 
-The top's clock tree stage (flow/corsica_pb/cts.tcl) was run on the placement of top-placement-closed (commit df5a1fd), with views of the partitions' built trees (their 4_cts databases of this session's runs, one corner a session, with each partition's mean register arrival written beside the views: bank 280.9 ps SS and 173.9 ps FF, allocator 269.3 ps SS). Four runs of 4 threads led to the committed stage (commit 755bcc1).
+The top's clock tree stage (flow/corsica_pb/cts.tcl) was run on the placement of top-placement-closed (commit df5a1fd), with views of the partitions' built trees (their 4_cts databases of this session's runs, one corner a session, with each partition's mean register arrival written beside the views: bank 280.9 ps SS and 173.9 ps FF, allocator 269.3 ps SS). Four runs of 4 threads led to the stage of commit 755bcc1, whose figures are given first. The top was then placed again with its own scan chains stitched and every reset copy behind a synchronizer of its own (commit ba2939e), and the stage was run twice more on that placement.
 
 The stage disconnects the five partition clock pins, lets the tool build the tree of the top's own registers and clock gates, and then builds the H-tree: a root buffer in the channel row above the allocator on the die's vertical center line, one node buffer in each bank column at the strip's middle driving that column's two bank pins, and a branch buffer for the allocator's pin, which gets delay cells until its tap meets the banks'. The root's net is routed on M6 and M7 (``set_routing_layers -clock``, which binds non-leaf clock nets). The top's trees hang on one head buffer at the ``clk`` port, with delay buffers in front until the top's registers meet the partitions' registers.
 
@@ -78,3 +78,47 @@ The stage's hold repair therefore worked on wrong latencies of ``axi_clk`` and m
 The worst setup paths run from the allocator's registered write commands to the banks (``u_alloc -> u_bank3``, -77.6 ps, and ``u_bank1``), from the ingress slot registers to ``u_bank1`` (-67.2 ps) and from the counters to ``s_axi_rdata`` (-71.1 ps). The ``axi_clk`` registers stay 157 ps behind the core registers at SS with the gate at the head, so the divider's delay chain has nothing to add. Its tree is slow because the bus registers and their gates are spread from the strip's east end down the central channel toward the bus pins.
 
 The taps arrive 120 ps later than the plan's 150 ps. The port's net runs about 216 um from the south edge to the root unbuffered, and the root's input sees the port 97 ps after the pin at SS, against 60 ps at the head buffer beside the pin. These figures rest on estimated parasitics (placement), on the partitions' views from their clock-tree databases, and on the SRAMs' typical views. Not run: global route on this tree, flat timing on it, the tree on the partitions' routed views.
+
+Second placement, with the top's scan chains
+--------------------------------------------
+
+With the scan chains stitched (four chains of 1,305 flops, one lockup latch, 42 hop buffers) the top placed at -9.3 ps. The stage's two-corner session then read the ``axi_clk`` registers 222 ps ahead of the core registers, and its delay loop put 12 buffers ahead of the divider's gate. Read one corner a session that overshot (setup -178.3 ps SS, 5,206 hold buffers, 11.2% of cell area), so the loop was taken out (commit after ba2939e). Without it, read one corner a session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - tap arrival spread
+     - 6.6 ps
+     - 13.4 ps
+     - 20 ps
+   * - mean ``clk`` register arrival, top
+     - 631.7 ps
+     - 349.5 ps
+     - insertion 595 ps
+   * - mean ``axi_clk`` register arrival
+     - 448.1 ps
+     - 247.7 ps
+     - insertion 714 ps
+   * - mean partition register arrival
+     - 549.8 ps
+     - 325.6 ps
+     - insertion 595 ps
+   * - worst setup
+     - -179.1 ps
+     - -10.8 ps
+     - 0
+   * - worst hold
+     - -20.2 ps
+     - -2.6 ps
+     - 0
+   * - hold buffers
+     - 4,266 (432.7 um2, 9.3% of cell area)
+     -
+     - 10%
+
+The top's own tree came out 108 ps deeper than on the first placement: the tool balances its gated branches with chains of delay buffers (``delaybuf_86_clk`` to ``delaybuf_92_clk`` ahead of the ingress slot registers). The top's registers now clock 82 ps after the partitions', and the worst paths run from the ingress slot registers into ``u_bank3`` (-179.1 ps). The top's mean register arrival also breaks the 595 ps insertion limit. The next run must build the top's gated branches shallower, with the gates driven from a level of their own, before the chain in front of the top's tree can balance it down to the partitions.

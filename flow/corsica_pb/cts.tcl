@@ -267,8 +267,9 @@ while {1} {
 # The tool balances the gated branches of clk and the tree of axi_clk each
 # on its own, which left the divider's gate at the end of a long branch
 # (667 ps) and the bus registers 560 ps behind the core registers. The gate
-# is taken onto the head's net instead, with delay buffers in front until
-# the two clocks' registers meet.
+# is taken onto the head's net instead. A delay chain in front of it, sized
+# on this session's two-corner latencies, overshot by 12 buffers, so none
+# is added.
 set gate_clock [$divider_gate findITerm CLK]
 set old_net [$gate_clock getNet]
 $gate_clock disconnect
@@ -280,19 +281,6 @@ if {[llength [$old_net getITerms]] == 1} {
   odb::dbNet_destroy $old_net
 }
 estimate_parasitics -placement
-set divider_chain 0
-set divider_root $divider_gate
-while {1} {
-  set core_mean [mean_clock_arrival clk slow]
-  set bus_mean [mean_clock_arrival axi_clk slow]
-  set gap [expr {$core_mean - $bus_mean}]
-  puts [format "axi_clk registers at %.1f ps, clk registers at %.1f ps, %d divider buffers" $bus_mean $core_mean $divider_chain]
-  if {$gap < $htree_delay_step || $divider_chain >= 16} {
-    break
-  }
-  set divider_root [insert_ahead $divider_root clk_divider_chain_$divider_chain]
-  incr divider_chain
-}
 
 # constraints against the built tree
 read_constraints
@@ -334,7 +322,7 @@ foreach corner $corners property {arrival_max_rise arrival_min_rise} {
   puts $channel [format "%s: clk registers at %.1f ps, axi_clk registers at %.1f ps, partition registers at %.1f ps" \
     $corner [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner] [partition_register_mean $corner $property]]
 }
-puts $channel "allocator branch delay cells: $delays, top tree chain buffers: $chain, divider chain buffers: $divider_chain"
+puts $channel "allocator branch delay cells: $delays, top tree chain buffers: $chain"
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
