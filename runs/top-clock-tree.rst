@@ -122,3 +122,21 @@ With the scan chains stitched (four chains of 1,305 flops, one lockup latch, 42 
      - 10%
 
 The top's own tree came out 108 ps deeper than on the first placement: the tool balances its gated branches with chains of delay buffers (``delaybuf_86_clk`` to ``delaybuf_92_clk`` ahead of the ingress slot registers). The top's registers now clock 82 ps after the partitions', and the worst paths run from the ingress slot registers into ``u_bank3`` (-179.1 ps). The top's mean register arrival also breaks the 595 ps insertion limit. The next run must build the top's gated branches shallower, with the gates driven from a level of their own, before the chain in front of the top's tree can balance it down to the partitions.
+
+Flat timing on these trees
+--------------------------
+
+``make flat-timing-estimated STAGE_corsica_pb=4_cts`` read the three levels' clock-tree databases of this second placement (each level's netlist and placement-estimated parasitics, 907 drivers left unannotated) in one sta session with a scene a corner:
+
+::
+
+  slow: setup worst -429.4 ps, tns -60922.0 ps; hold worst -47.3 ps, tns -3517.7 ps
+  fast: setup worst -22.0 ps, tns -49.7 ps; hold worst -79.3 ps, tns -30406.5 ps
+  TARGET clk.insertion_delay_ps 857.21 595.00 FAIL
+  TARGET axi_clk.insertion_delay_ps 538.86 714.00 PASS
+  TARGET flop_skew_ps 216.73 100.00 FAIL
+  TARGET u_alloc.port_budget_margin_ps -287.12 0.00 FAIL
+  TARGET u_bank0.port_budget_margin_ps -371.51 0.00 FAIL
+  TARGET u_bank3.port_budget_margin_ps -368.16 0.00 FAIL
+
+The latest ``clk`` register is the read combine's ``read_valid_q[2]`` at 857 ps, and the bank inputs miss their 40% budget by about 370 ps in all four copies, the worst on ``write_data``: the top's registers clock 82 ps after the partitions' and the write data then crosses the strip. The same run on the placed databases, whose clocks have no tree at any level, gives figures tens of nanoseconds off and says nothing about the budgets. The partitions' budgets are therefore not yet shown to hold in the four bank placements.
