@@ -127,6 +127,26 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - not run
      - not run
      - see record
+   * - top-clock-tree
+     - 755bcc1
+     - ``corsica_pb``
+     - clock tree
+     - -77.6
+     - -14,655
+     - -8.5 (SS), +3.0 (FF)
+     - not run
+     - not run
+     - see record
+   * - top-clock-tree (stitched placement)
+     - d66b7b8
+     - ``corsica_pb``
+     - global route (first pass)
+     - -179.1 (CTS), -284.9 (GRT)
+     - -162,929 (GRT)
+     - -20.2 (SS), -2.6 (FF) at CTS
+     - 611,470 (probe)
+     - not run
+     - see record
 
 Records of the runs that decided something:
 
@@ -136,6 +156,8 @@ Records of the runs that decided something:
 * ``top-first-placement.rst``: the top's first placement and global route, with planned abstracts
 * ``top-real-abstracts.rst``: the partitions rebuilt and the top placed on their abstracts, with the control pins in the strip's middle
 * ``top-placement-closed.rst``: the RTL changes that took the top's placement from -383.8 ps to -2.3 ps
+* ``top-clock-tree.rst``: the top's H-tree and register tree, its failed runs, and flat timing on the three levels' trees
+* ``top-global-route-probe.rst``: the first pass of the top's global route and where it overflows
 * ``targets-first.rst``: the target scripts and flat timing on the databases before routing and the top's clock tree
 * ``scan-shift.rst``: the top's own scan chains with their lockup latch and hop buffers, and the scan shift simulation of every level
 
