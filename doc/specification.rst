@@ -296,7 +296,9 @@ Routing layers: the partitions route on M1 to M5, the top on M1 to M7 with only 
 Clock tree
 ----------
 
-A scripted H-tree carries ``clk`` on M6 and M7 from a root at the die center to five taps, the clock pins of the four banks and of the allocator. The root buffer stands in the channel row above the allocator on the die's vertical center line. The bar of the H runs west and east on M6 to the banks' column centers, and M7 stubs reach the four bank clock pins, which are symmetric about the center. The allocator branch is matched in delay so that the five tap arrivals lie within 20 ps under OCV. The top's own registers are clocked by a conventional tree from the root, balanced to the partitions' register arrival. ``axi_clk`` has its own tree from the divider's clock gate.
+A scripted H-tree (flow/corsica_pb/cts.tcl) carries ``clk`` on M6 and M7 to five taps, the clock pins of the four banks and of the allocator. The root buffer stands in the channel row above the allocator on the die's vertical center line. Its net runs down to the die's center and out along the bar of the H to one node buffer in each bank column, at the middle of the strip, and each node drives the clock pins of its column's two banks, which lie symmetric about it. The allocator's pin, just under the root, hangs on a branch buffer that gets delay cells until its tap is no earlier than the banks'. The root's net is a non-leaf clock net, which the router keeps on M6 and M7. The stage finds every object by query and builds the tree afresh on every run.
+
+The top's own registers and clock gates are clocked by the tool's tree, with the clock gates held in place while it is built, because its cloning of gates fails on this netlist. That tree hangs on one head buffer at the ``clk`` port, and delay buffers in front of the head bring the top's registers up to the partitions' register arrival (tap arrival plus each partition's own mean latency, which its views carry). ``axi_clk`` has its own tree from the divider's clock gate, which hangs on the head buffer's net, since the tool balances the gated branches of ``clk`` and the tree of ``axi_clk`` each on its own. Latencies are read one corner a session, because a session with both corners mixes them for the divided clock.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +414,7 @@ The starting utilization is the area of cells, taps and macros over the core on 
 
 A channel is the free space between two facing partition edges, or a partition edge and the die edge, over their common span, with no other partition in it. The strip beside the allocator holds the top's logic and is not a plain channel. On the 426 x 340 um die the plain channels are the 10 um column channel and the 7 um channel rows above and below the allocator, and every bank abuts the die edge.
 
-The tap spread is taken from the rising ``clk`` arrival at the five partition clock pins, with the tree propagated, the 5% derates applied and placement parasitics. Late arrivals are compared with late ones and early with early, so the common path of the tree does not count against the spread.
+The tap spread is taken from the rising ``clk`` arrival at the five partition clock pins, with the tree propagated, the 5% derates applied and placement parasitics, in one session a corner. Late arrivals are compared with late ones and early with early, so the common path of the tree does not count against the spread.
 
 Flat timing (scripts/flat_timing.tcl, ``make flat-timing``) reads the partitions' and the top's netlists into sta, links the hierarchy and reads the top's SPEF and each copy's SPEF under its instance path, one set a corner. It times the ``func`` mode at SS and FF under the top's constraints, with the 10% derate on the typical-only macros that the partitions' own constraints set. It reports the worst setup and hold slack at each corner and hold on every path from one partition into another, and writes the flop clock arrivals and the partition pin times that the three flat targets read. The final inputs are each level's netlist and extracted SPEF from its sign-off run (build/signoff/NAME/layout/final.v and parasitics/SS.spef and FF.spef). Until every level is routed, ``make flat-timing-estimated`` writes each level's netlist and placement-estimated SPEF from its placed database instead, and its figures are estimates.
 
