@@ -158,3 +158,18 @@ runs-pictures: build/corsica_pb/3_place.png build/corsica_pb/3_congestion.png \
 	cp build/corsica_pb/3_congestion.png runs/corsica_pb_congestion.png
 	convert build/corsica_bank/3_place.png -resize 900x -colors 32 runs/corsica_bank_place.png
 	convert build/corsica_alloc/3_place.png -resize 900x -colors 32 runs/corsica_alloc_place.png
+
+# sign-off of every level
+# Rebuilds each level to GDS, the partitions first, then runs the sign-off
+# of every level in full and the project's own checks. Every step runs even
+# when an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff: build/corsica_bank/6_final.gds build/corsica_alloc/6_final.gds build/corsica_pb/6_final.gds
+	failed=0; \
+	for level in corsica_bank corsica_alloc corsica_pb; do \
+	  signoff run signoff/$$level.toml || failed=1; \
+	done; \
+	$(MAKE) targets || failed=1; \
+	$(MAKE) scan-shift || failed=1; \
+	$(MAKE) reset-x || failed=1; \
+	exit $$failed

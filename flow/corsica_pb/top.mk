@@ -78,3 +78,18 @@ top-grt: $(TOP_BUILD)/5_1_grt.odb
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/global_route.tcl
 	$(call run_openroad,corsica_pb,$(@D)/5_1_grt,$(TOP_FLOW)/global_route.tcl)
+
+.PHONY: top-route top-final
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/detail_route.tcl
+	$(call run_openroad,corsica_pb,$(@D)/5_2_route,$(TOP_FLOW)/detail_route.tcl)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/final.tcl
+	$(call run_openroad,corsica_pb,$(@D)/6_final,$(TOP_FLOW)/final.tcl)
+
+# The top's stream merges the partitions' final layouts.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/stream_gds.sh \
+  build/corsica_bank/6_final.gds build/corsica_alloc/6_final.gds
+	$(TOP_FLOW)/stream_gds.sh $< $@
