@@ -21,4 +21,6 @@ A first run on the tree of commit 755bcc1 with five rip-up passes a round had no
 
 The overflow lies over the allocator on M6, in the channel rows above and below it, and along the edges of the four banks that face it. The west and east ends of the strip and the banks' outer parts carry little. The nets that cross the allocator's span take the shortest way, over the allocator, where M6 has about 1,300 tracks for about 2,300 nets (DR-8), and the first pass does not yet move them out over the banks, where M6 has about 1,900 tracks a bank. M7 is 7% used. Setup at the probe's parasitics is -284.9 ps, from the ingress slot registers into ``u_bank3`` and ``u_bank1``, the paths that the clock-tree run already showed late.
 
+M6 and M7 have the same 64 nm pitch, but the router gives M6 2,229,690 resources against 3,950,283 on M7, about 5 tracks a gcell edge against 8.9. A probe on a copy of the database with every special wire of the power grid removed gave 2,283,223 on M6 and 588,536 overflow, so the grid's stacks are not the cause. Where the router takes the missing M6 tracks from is not yet found.
+
 The next run must spread these nets over the banks before rip-up: route guides or a higher cost for M6 over the allocator, or fewer crossing nets. Not run: rip-up to convergence, detailed route, the top on the partitions' routed views.
