@@ -1,5 +1,6 @@
 module corsica_egress_lane #(
-  parameter int SUBBANKS = corsica_pkg::SUBBANKS
+  parameter int SUBBANKS = corsica_pkg::SUBBANKS,
+  parameter bit FIRST_LANE = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     reset_n,
@@ -75,12 +76,18 @@ module corsica_egress_lane #(
   logic        tail_clk;
   logic [15:0] head_code_q;
 
-  corsica_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_free),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
+  // The lowest lane wins whenever it holds a head, so its head is free in
+  // every cycle and loads without a gate.
+  if (FIRST_LANE) begin : gen_head_free
+    assign head_clk = clk;
+  end else begin : gen_head_gate
+    corsica_clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (head_free),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+  end
 
   always_ff @(posedge head_clk) begin
     head_handle_q <= head_source;

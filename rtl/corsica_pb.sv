@@ -134,7 +134,9 @@ module corsica_pb (
   logic [LANES-1:0]             lost_event;
 
   for (genvar l = 0; l < LANES; l++) begin : gen_egress
-    corsica_egress_lane u_egress_lane (
+    corsica_egress_lane #(
+      .FIRST_LANE (l == 0)
+    ) u_egress_lane (
       .clk           (clk),
       .reset_n       (egress_reset_n[l]),
       .scan_en       (scan_en),
