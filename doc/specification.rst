@@ -206,7 +206,7 @@ Clocks, resets and modes
 
 The divider is a toggle register that enables a clock gate on ``clk``, so ``axi_clk`` is free of glitches and synchronous to ``clk``. ``axi_clk_phase`` is driven by its own copy of the toggle register, so that the clock gate and the pin can be placed apart. During the joint reset it is forced high by the same two reset registers that open the gate. Counters and status are on ``clk`` and the configuration registers on ``axi_clk``, and the paths between them are timed as the synchronous paths they are. No clock is asynchronous to another.
 
-``rst_n`` and ``axi_rst_n`` are asynchronous at the pins. Each passes through a two-stage synchronizer and then resets registers synchronously, because the ASAP7 scan flip-flops have no asynchronous reset. ``rst_n`` is synchronized on ``clk`` and ``axi_rst_n`` on ``axi_clk``. The core reset passes through ten two-stage synchronizers side by side: one for the top's logic, one for the divider, one for each ingress lane's allocation request and one for each egress lane's holding buffer. Each of these loads is timed against a late port input and would otherwise wait for the whole reset tree. Where ``rst_n`` changes within the setup window of an edge, two synchronizers can take the change one edge apart. A lane's request copy is then masked by the lane's ready register, which follows the top's copy a cycle later, an egress lane's ready output moves by that edge, and the divider's joint state starts or ends one edge earlier or later than the core logic's reset, which the register block does not see. The divider likewise has its own copy of the register-bus reset's last register. The partitions receive the synchronized core reset as an input and register it once before use, so they leave reset one cycle after the top. The top's ready outputs rise one cycle after the top leaves reset, so no transfer reaches a partition that is still in reset. While both resets are asserted, the divider holds its clock gate open, so that the register block is reset at the core rate even if the register-bus reset came second. The joint state ends when either synchronized reset is released, and the divider then starts from a fixed phase.
+``rst_n`` and ``axi_rst_n`` are asynchronous at the pins. Each passes through a two-stage synchronizer and then resets registers synchronously, because the ASAP7 scan flip-flops have no asynchronous reset. ``rst_n`` is synchronized on ``clk`` and ``axi_rst_n`` on ``axi_clk``. The core reset passes through fourteen two-stage synchronizers side by side: one for the top's logic, one for the divider, one for each ingress lane's allocation request, one for each egress lane's holding buffer and one for each lane's handle registers at the west edge. Each of these loads is timed against a late port input and would otherwise wait for the whole reset tree. Where ``rst_n`` changes within the setup window of an edge, two synchronizers can take the change one edge apart. A lane's request copy is then masked by the lane's ready register, which follows the top's copy a cycle later, an egress lane's ready output and a lane's handle outputs move by that edge, and the divider's joint state starts or ends one edge earlier or later than the core logic's reset, which the register block does not see. The divider likewise has its own copy of the register-bus reset's last register. The partitions receive the synchronized core reset as an input and register it once before use, so they leave reset one cycle after the top. The top's ready outputs rise one cycle after the top leaves reset, so no transfer reaches a partition that is still in reset. While both resets are asserted, the divider holds its clock gate open, so that the register block is reset at the core rate even if the register-bus reset came second. The joint state ends when either synchronized reset is released, and the divider then starts from a fixed phase.
 
 .. list-table::
    :header-rows: 1

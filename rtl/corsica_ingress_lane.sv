@@ -2,6 +2,7 @@ module corsica_ingress_lane (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         loop_reset_n,
+  input  logic         handle_reset_n,
   input  logic         scan_en,
 
   input  logic         ingress_valid,
@@ -116,10 +117,10 @@ module corsica_ingress_lane (
   logic        handle_load;
   logic        handle_clk;
 
-  assign handle_load = write_valid && reset_n;
+  assign handle_load = write_valid && handle_reset_n;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!handle_reset_n) begin
       handle_valid_q <= 1'b0;
     end else begin
       handle_valid_q <= write_valid;
@@ -128,7 +129,7 @@ module corsica_ingress_lane (
 
   corsica_clock_gate u_handle_gate (
     .clk       (clk),
-    .enable    (write_valid || handle_valid_q || !reset_n),
+    .enable    (write_valid || handle_valid_q || !handle_reset_n),
     .scan_en   (scan_en),
     .gated_clk (handle_clk)
   );
@@ -138,9 +139,10 @@ module corsica_ingress_lane (
   end
 
   // The synchronized reset masks the port in its first cycle, before the
-  // registers behind it have been cleared.
-  assign handle_valid = handle_valid_q && reset_n;
-  assign handle_id = handle_id_q & {12{reset_n}};
+  // registers behind it have been cleared. The handle registers stand at the
+  // west edge and take the lane's own copy of the reset.
+  assign handle_valid = handle_valid_q && handle_reset_n;
+  assign handle_id = handle_id_q & {12{handle_reset_n}};
 
   // counter events
   always_ff @(posedge clk) begin

@@ -59,6 +59,7 @@ module corsica_pb (
   logic             core_reset_n;
   logic [LANES-1:0] loop_reset_n;
   logic [LANES-1:0] egress_reset_n;
+  logic [LANES-1:0] handle_reset_n;
   logic             divider_core_reset_n;
   logic             bus_reset_n;
   logic             divider_bus_reset_n;
@@ -72,6 +73,7 @@ module corsica_pb (
     .core_reset_n         (core_reset_n),
     .loop_reset_n         (loop_reset_n),
     .egress_reset_n       (egress_reset_n),
+    .handle_reset_n       (handle_reset_n),
     .divider_core_reset_n (divider_core_reset_n),
     .bus_reset_n          (bus_reset_n),
     .divider_bus_reset_n  (divider_bus_reset_n)
@@ -101,6 +103,7 @@ module corsica_pb (
       .clk            (clk),
       .reset_n        (core_reset_n),
       .loop_reset_n   (loop_reset_n[i]),
+      .handle_reset_n (handle_reset_n[i]),
       .scan_en        (scan_en),
       .ingress_valid  (ingress_valid[i]),
       .ingress_data   (ingress_data[CELL_BITS*i +: CELL_BITS]),

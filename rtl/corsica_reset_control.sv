@@ -6,6 +6,7 @@ module corsica_reset_control (
   output logic                             core_reset_n,
   output logic [corsica_pkg::LANES-1:0]    loop_reset_n,
   output logic [corsica_pkg::LANES-1:0]    egress_reset_n,
+  output logic [corsica_pkg::LANES-1:0]    handle_reset_n,
   output logic                             divider_core_reset_n,
   output logic                             bus_reset_n,
   output logic                             divider_bus_reset_n
@@ -14,12 +15,13 @@ module corsica_reset_control (
   localparam int LANES = corsica_pkg::LANES;
 
   // core reset
-  // One copy serves the divider, one each ingress lane's allocation request
-  // and one each egress lane's holding buffer. Each of them is timed against
-  // the late port inputs and would otherwise wait for the whole reset tree.
-  logic [2*LANES+1:0] core_copies;
+  // One copy serves the divider, one each ingress lane's allocation request,
+  // one each egress lane's holding buffer and one each lane's handle
+  // registers. Each of them is timed against a port budget and would
+  // otherwise wait for the whole reset tree.
+  logic [3*LANES+1:0] core_copies;
 
-  corsica_sync #(.COPIES(2 * LANES + 2)) u_core_sync (
+  corsica_sync #(.COPIES(3 * LANES + 2)) u_core_sync (
     .clk      (clk),
     .data_in  (rst_n),
     .data_out (core_copies)
@@ -29,6 +31,7 @@ module corsica_reset_control (
   assign divider_core_reset_n = core_copies[1];
   assign loop_reset_n = core_copies[LANES+1:2];
   assign egress_reset_n = core_copies[2*LANES+1:LANES+2];
+  assign handle_reset_n = core_copies[3*LANES+1:2*LANES+2];
 
   logic bus_sync_reset_n;
 

@@ -17,6 +17,9 @@ set htree_layers M6-M7
 set htree_buffer BUFx16f_ASAP7_75t_$primary_suffix
 set htree_delay_cell BUFx4_ASAP7_75t_$primary_suffix
 set htree_delay_step 12.0
+set small_gate ICGx2_ASAP7_75t_$primary_suffix
+set large_gate ICGx4_ASAP7_75t_$primary_suffix
+set large_gate_sinks 64
 
 # The H-tree's upper nets run on M6 and M7. A net that reaches a register
 # is a leaf and keeps the signal layers.
@@ -53,6 +56,21 @@ dict for {name iterm} $taps {
 # clock gates crashes on this netlist (a segmentation fault in
 # cloneClockGaters) and leaves fixed gates alone, so the gates are held FIRM
 # while the tree is built.
+# clock gate sizes
+# The wrapper's ICGx1 took 115 ps to drive a slot's first tree buffer, which
+# every gated branch then carried. The top's gates are sized by their fanout
+# before the tree is built.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks [expr {$gated_net eq "NULL" ? 0 : [llength [$gated_net getITerms]] - 1}]
+  set size [expr {$sinks >= $large_gate_sinks ? $large_gate : $small_gate}]
+  $inst swapMaster [$db findMaster $size]
+}
+detailed_placement
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -96,8 +114,15 @@ proc new_clock_net {name} {
   return $net
 }
 
+# A driver at the clock pin carries the 216 um up to the root, so that the
+# pin's own net stays short.
+lassign [center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] pin_x pin_y
+set feeder [new_buffer $htree_buffer clk_htree_feed $pin_x [expr {$pin_y + [dbu 2.0]}]]
+[$feeder findITerm A] connect $clock_net
+set feed [new_clock_net clk_htree_feed_out]
+[$feeder findITerm Y] connect $feed
 set root [new_buffer $htree_buffer clk_htree_root $die_x $root_y]
-[$root findITerm A] connect $clock_net
+[$root findITerm A] connect $feed
 set bar [new_clock_net clk_htree_bar]
 [$root findITerm Y] connect $bar
 
@@ -139,7 +164,7 @@ set branch [new_buffer $htree_buffer clk_htree_alloc $alloc_x [expr {$root_y + [
 
 # legal sites for the new buffers, then hold them there
 detailed_placement
-foreach inst [list $root $nodes(west) $nodes(east) $branch] {
+foreach inst [list $feeder $root $nodes(west) $nodes(east) $branch] {
   $inst setPlacementStatus FIRM
 }
 estimate_parasitics -placement
@@ -220,7 +245,7 @@ lassign [center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] port_x p
 set head [new_buffer $clock_root_buffer clk_top_head $port_x [expr {$port_y + [dbu 1.0]}]]
 set head_net [new_clock_net clk_top_head_out]
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $feeder} {
     $iterm disconnect
     $iterm connect $head_net
   }
