@@ -83,9 +83,9 @@ build/%/4_cts.odb: build/%/4_cts.sha256
 build/%/5_1_grt.sha256: build/%/4_cts.odb constraints/%.sdc $(COMMON) flow/%/settings.tcl \
   flow/common/global_route.tcl FORCE
 	$(hash_inputs)
-# The stage saves its pictures, which need the display that xvfb-run provides.
+# The stage saves its pictures, which Qt draws without a display.
 build/%/5_1_grt.odb: build/%/5_1_grt.sha256
-	LEVEL=$* xvfb-run -a $(OPENROAD) -no_init -no_splash -exit -log $(@D)/5_1_grt.log flow/common/global_route.tcl
+	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -log $(@D)/5_1_grt.log flow/common/global_route.tcl
 
 build/%/5_2_route.sha256: build/%/5_1_grt.odb constraints/%.sdc $(COMMON) flow/%/settings.tcl \
   flow/common/detail_route.tcl FORCE
@@ -104,9 +104,9 @@ build/%/6_final.gds: build/%/6_final.odb flow/common/stream_gds.sh
 	LEVEL=$* flow/common/stream_gds.sh $< $@
 
 # layout pictures
-# save_image needs a display, which xvfb-run provides.
+# save_image draws without a display on Qt's offscreen platform.
 build/%/3_place.png: build/%/3_place.odb flow/common/image.tcl
-	LEVEL=$* xvfb-run -a $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl
+	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl
 
 # continuous integration
 # The bank through global placement, held to its constraints, macros,
