@@ -5,9 +5,12 @@ set macro_masters {fakeram_256x128}
 set clock_period 889
 
 # floorplan
-# The macro row sets the width. The core keeps 1.08 um (four rows) clear of
-# the die edge for the pins, so the supply straps stop short of them.
-set die_area {0 0 208 120}
+# The macro row sets the width. At 5,777 M3 pitches plus twice the tracks'
+# 9 nm offset, the tracks lie symmetric in the outline, so a mirrored copy
+# keeps every pin on one. The height is a whole number of rows. The core
+# keeps 1.08 um (four rows) clear of the die edge for the pins, so the
+# supply straps stop short of them.
+set die_area {0 0 207.990 120.21}
 set core_margin 1.08
 set target_utilization 0.55
 set max_utilization 0.65
@@ -23,7 +26,7 @@ set min_clock_layer M4
 # Signal pins run along the strip-facing (south) edge from its outer (west)
 # end and stop 5 um short of the allocator's outline at the top, and the
 # clock pin sits at the middle of that edge.
-set pin_layers {M3 M5}
+set pin_layers {M3}
 set pin_sides {* south}
 set pin_span {1.0 130.0}
 set pin_depth 0.2
