@@ -35,3 +35,13 @@ foreach subbank [lsort -integer [dict keys $pairs]] {
   place_macro -macro_name [$high getName] -location [list [expr {$macro_x + $macro_width + $macro_channel}] $macro_y] -orientation R0
   set macro_x [expr {$macro_x + $pair_width}]
 }
+
+# channel blockages
+# Cells left free in the channels and beside the outer macros are drawn to
+# the macro pins, and their nets to the band or another channel then cross
+# the macros, where no horizontal track is free. A soft blockage over the
+# whole macro row keeps global placement in the band. The clock buffers that
+# the tree stage puts at the macro clock pins still legalize there.
+set row_bottom [expr {$macro_y - $macro_halo}]
+set blockage [odb::dbBlockage_create $block [$core_box xMin] [dbu $row_bottom] [$core_box xMax] [$core_box yMax]]
+$blockage setSoft
