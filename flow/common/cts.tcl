@@ -68,6 +68,7 @@ set chain_master [$db findMaster $clock_root_buffer]
 set heads {}
 set leaf_x {}
 set leaf_y {}
+set leaf_bottom {}
 set index 0
 foreach iterm $macro_clock_pins {
   set buffer [odb::dbInst_create $block $leaf_master clk_macro_leaf_$index]
@@ -82,7 +83,55 @@ foreach iterm $macro_clock_pins {
   lappend heads $buffer
   lappend leaf_x $x
   lappend leaf_y $y
+  lappend leaf_bottom [[[$iterm getInst] getBBox] yMin]
   incr index
+}
+
+# channel drivers
+# With macro_channel_drivers set, the leaf buffers of each channel hang on a
+# driver in the rows below the channel. The macros' clock pins then lie at
+# the far end of a channel, and a single net from the chain to all of them
+# would be wire delay that does not shrink at the fast corner, so the macro
+# inputs lost their hold margin there.
+if {[info exists macro_channel_drivers] && $macro_channel_drivers} {
+  set groups {}
+  set group {}
+  set previous_x {}
+  foreach entry [lsort -integer -index 1 [lmap head $heads x $leaf_x bottom $leaf_bottom {list $head $x $bottom}]] {
+    set x [lindex $entry 1]
+    if {$previous_x ne "" && $x - $previous_x > [dbu [expr {$macro_channel + 1.0}]]} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $entry
+    set previous_x $x
+  }
+  lappend groups $group
+
+  set heads {}
+  set leaf_x {}
+  set leaf_y {}
+  set index 0
+  foreach group $groups {
+    set driver [odb::dbInst_create $block $chain_master clk_macro_channel_$index]
+    set net [odb::dbNet_create $block clk_macro_channel_$index]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    [$driver findITerm A] connect $clock_net
+    foreach entry $group {
+      set input [[lindex $entry 0] findITerm A]
+      $input disconnect
+      $input connect $net
+    }
+    set x [expr {round([mean [lmap entry $group {lindex $entry 1}]])}]
+    set y [expr {[tcl::mathfunc::min {*}[lmap entry $group {lindex $entry 2}]] - [dbu [expr {$macro_halo + 0.3}]]}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    lappend heads $driver
+    lappend leaf_x $x
+    lappend leaf_y $y
+    incr index
+  }
 }
 
 set register_mean [mean [clock_arrivals arrival_max_rise]]

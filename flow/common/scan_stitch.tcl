@@ -1,20 +1,36 @@
 # scan chains by location
 # The flops are walked in a serpentine over horizontal bands, and the walk is
 # cut into chains of equal length, so each chain covers one compact region.
+# With scan_by_clock set, the walk takes the flops of one clock net at a
+# time, from the westmost net's to the eastmost, because every hop between
+# two gated branches needs hold buffers in shift mode.
 set band_height [dbu 10.0]
+set by_clock [expr {[info exists scan_by_clock] && $scan_by_clock}]
+set clock_x [dict create]
+foreach inst [$block getInsts] {
+  if {$by_clock && [$inst findITerm SI] ne "NULL"} {
+    dict lappend clock_x [[[$inst findITerm CLK] getNet] getName] [lindex [$inst getLocation] 0]
+  }
+}
+set clock_rank [dict map {name xs} $clock_x {expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}}]
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} {
     continue
+  }
+  set rank 0.0
+  if {$by_clock} {
+    set rank [dict get $clock_rank [[[$inst findITerm CLK] getNet] getName]]
   }
   lassign [$inst getLocation] x y
   set band [expr {$y / $band_height}]
   if {$band % 2} {
     set x [expr {-$x}]
   }
-  lappend flops [list $band $x $inst]
+  lappend flops [list $rank $band $x $inst]
 }
-set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+set flops [lsort -real -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]]
+set flops [lmap member $flops {lrange $member 1 end}]
 if {[llength $flops] < 3 * $scan_chains} {
   error "scan stitch: [llength $flops] scan flops for $scan_chains chains"
 }

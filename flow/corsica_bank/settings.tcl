@@ -41,6 +41,12 @@ set strap_pitch 2.976
 
 # scan
 set scan_chains 2
+set scan_by_clock 1
+
+# clock tree
+# The macros' clock pins are at their north ends, 84 um above the rows.
+set macro_channel_drivers 1
+set hold_margin 6.0
 
 # placement
 set buffer_ports 0
