@@ -99,11 +99,11 @@ def check_macros(checker, block, settings, microns):
                 overlaps.append("%s/%s" % (first.getName(), second.getName()))
     checker.check("macro overlap", not overlaps, ", ".join(overlaps) or "none")
 
-    # facing pairs from west to east: mirrored, channel, upright, then back to back
+    # facing pairs from west to east: turned (R180), channel, flipped (MX), then back to back
     row = sorted(macros, key=lambda inst: inst.getBBox().xMin())
     problems = []
     for index, macro in enumerate(row):
-        expected = "MY" if index % 2 == 0 else "R0"
+        expected = "R180" if index % 2 == 0 else "MX"
         if macro.getOrient() != expected:
             problems.append("%s is %s, not %s" % (macro.getName(), macro.getOrient(), expected))
         if index % 2 == 1:

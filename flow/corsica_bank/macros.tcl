@@ -1,7 +1,11 @@
 # sub-bank macros
 # The eight macros stand in one row against the north edge, away from the
 # strip. Each sub-bank's pair faces inward (low half mirrored) so that both
-# pin edges share one channel, and the pairs stand back to back.
+# pin edges share one channel, and the pairs stand back to back. Both halves
+# stand upside down (R180 and MX), because the macro has its clock, address
+# and enables at the far end of its pin edge from the read data. Upright,
+# the clock pins lay 84 um from the rows, and their wires made the macros
+# lag their registers at FF by 67 ps at global route.
 set pairs {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -31,8 +35,8 @@ set macro_x [expr {([microns [$core_box xMin]] + [microns [$core_box xMax]] - $r
 foreach subbank [lsort -integer [dict keys $pairs]] {
   set low [dict get $pairs $subbank low]
   set high [dict get $pairs $subbank high]
-  place_macro -macro_name [$low getName] -location [list $macro_x $macro_y] -orientation MY
-  place_macro -macro_name [$high getName] -location [list [expr {$macro_x + $macro_width + $macro_channel}] $macro_y] -orientation R0
+  place_macro -macro_name [$low getName] -location [list $macro_x $macro_y] -orientation R180
+  place_macro -macro_name [$high getName] -location [list [expr {$macro_x + $macro_width + $macro_channel}] $macro_y] -orientation MX
   set macro_x [expr {$macro_x + $pair_width}]
 }
 

@@ -10,7 +10,7 @@ set clock_period 889
 # keeps every pin on one. The height is a whole number of rows. The core
 # keeps 1.08 um (four rows) clear of the die edge for the pins, so the
 # supply straps stop short of them.
-set die_area {0 0 207.990 120.21}
+set die_area {0 0 207.990 123.12}
 set core_margin 1.08
 set target_utilization 0.55
 set max_utilization 0.65
@@ -44,9 +44,17 @@ set scan_chains 2
 set scan_by_clock 1
 
 # clock tree
-# The macros' clock pins are at their north ends, 84 um above the rows.
+# Each channel's two macro clock buffers hang on a driver of their own, so
+# the net from the chain stays short at every corner.
 set macro_channel_drivers 1
 set hold_margin 6.0
+
+# global route
+# The band's cells fill about a quarter of its rows, and no horizontal track
+# is free over the macros, so the horizontal layers keep the platform's
+# adjustment of 0.25 like the vertical ones. With 0.5 on M2 and 0.4 on M4
+# the channel mouths overflowed at every height up to 129 um.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 
 # placement
 set buffer_ports 0
