@@ -127,7 +127,7 @@ check-floorplan-fails: build/corsica_bank/3_1_global_place.odb
 include flow/corsica_pb/top.mk
 
 # project simulations
-.PHONY: subbanks3 reset-x model-tests ci ci-signoff ci-early
+.PHONY: subbanks3 reset-x model-tests ci ci-signoff ci-early runs-pictures runs-bank-pictures
 
 subbanks3:
 	scripts/run_subbanks3.sh $(if $(INJECT),--inject $(INJECT))
@@ -153,3 +153,8 @@ ci: model-tests ci-signoff ci-flow check-floorplan-fails ci-early subbanks3 rese
 runs-pictures: build/corsica_pb/3_place.png build/corsica_pb/3_congestion.png
 	cp build/corsica_pb/3_place.png runs/corsica_pb_place.png
 	cp build/corsica_pb/3_congestion.png runs/corsica_pb_congestion.png
+
+# The bank's global-route pictures, scaled down for runs/.
+runs-bank-pictures: build/corsica_bank/5_1_grt.odb
+	convert build/corsica_bank/5_1_grt.png -resize 700x -colors 64 runs/corsica_bank_grt.png
+	convert build/corsica_bank/5_1_grt_congestion.png -resize 700x -colors 64 runs/corsica_bank_congestion.png

@@ -18,6 +18,11 @@ sdc = ["constraints/corsica_bank.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# the allocator's free lists, for the top's bench
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

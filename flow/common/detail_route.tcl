@@ -12,8 +12,8 @@ if {![regexp {grt \S+: overflow (\d+)} $grt_log -> overflow] || $overflow != 0} 
   error "detailed route: the global route has overflow or no overflow figure"
 }
 
-detailed_route -output_drc $build_dir/5_2_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+# The layers come from set_routing_layers in set_layers.
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -verbose 1
 
 # fill
 filler_placement $fill_cells

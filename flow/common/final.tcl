@@ -5,6 +5,19 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
+# antennas
+# The ASAP7 technology LEF states no antenna rule, so the check finds nothing
+# and repair would add no diode. The report is kept for the record.
+check_antennas -report_file $build_dir/6_final_antenna.rpt
+
+# The tree stage names its macro clock buffers and their nets alike, which
+# Verilog readers refuse, so such a net takes a suffix.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
