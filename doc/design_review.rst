@@ -25,8 +25,8 @@ The plan was reviewed against the statement of work by working concrete cases th
    * - DR-3
      - critical
      - Bank channels of 8 um. A macro pair sends 523 nets through its channel against 291 usable vertical tracks.
-     - Channels of 16 um (14.3 um needed at 75% of the M3 and M5 tracks). The bank becomes 208 x 120 um.
-     - Bank global route with no overflow, congestion map in runs/. Fails so far: the first pass overflows by 46,337, mostly on the logic band's horizontal layers rather than in the channels (runs, partitions-new-outline).
+     - Channels of 16 um (14.3 um needed at 75% of the M3 and M5 tracks). The bank becomes 208 x 120 um, and after its global route 207.990 x 123.12 um.
+     - Bank global route with no overflow, congestion map and layout picture in runs/. Passes: no overflow after 23 of 50 passes, and the detailed route ends with no violation (runs, bank-route). The first pass had overflowed by 46,337 on the logic band's horizontal layers, not in the channels (runs, partitions-new-outline).
    * - DR-4
      - critical
      - The strip's west end left 30 x 50 um for 3,124 scan flip-flops and 1,084 pins on 50 um of edge.

@@ -240,20 +240,20 @@ The outlines below follow from the first placement, at a utilization of about 55
      - Outline
      - Area
    * - ``corsica_bank``
-     - 208 x 120 um
-     - 24,960 um2 (11,236 macro)
+     - 207.990 x 123.12 um
+     - 25,608 um2 (11,236 macro)
    * - ``corsica_alloc``
      - 156 x 86 um
      - 13,416 um2 (1,124 macro)
    * - ``corsica_pb``
-     - 426 x 340 um
-     - 144,840 um2
+     - 425.970 x 346.24 um
+     - 147,488 um2
 
-In each bank the eight macros stand in one row along the edge away from the center strip, in facing pairs with the left macro mirrored, so that both pin edges of a sub-bank open into one channel. The macros block M1 to M4 and their pins lie on M4 along one edge, so the channel's vertical tracks on M3 and M5 carry every net of the pair. A pair has 523 nets: 128 write data and 128 read data bits per macro, and the address, enable, write enable and clock that the two macros share. M3 has 27.8 tracks per um (36 nm pitch) and M5 20.8 (48 nm), so at 75% use a channel needs 523 / (0.75 x 48.6) = 14.3 um, and the channels are 16 um wide. Four pairs of 2 x 16.72 um macros and a 16 um channel take 198 um, and the bank is 208 um wide. The 84 um macro row and a 36 um logic band give 120 um of height. The logic band holds the input and output registers and the read select.
+In each bank the eight macros stand in one row along the edge away from the center strip, in facing pairs, so that both pin edges of a sub-bank open into one channel. Both macros of a pair are turned over (R180 on the left, MX on the right), so that the clock, address and enable pins at one end of each pin edge face the logic band and the read data pins lie at the far end. The macros block M1 to M4 and their pins lie on M4 along one edge, so the channel's vertical tracks on M3 and M5 carry every net of the pair. A pair has 523 nets: 128 write data and 128 read data bits per macro, and the address, enable, write enable and clock that the two macros share. M3 has 27.8 tracks per um (36 nm pitch) and M5 20.8 (48 nm), so at 75% use a channel needs 523 / (0.75 x 48.6) = 14.3 um, and the channels are 16 um wide. Four pairs of 2 x 16.72 um macros and a 16 um channel take 198 um, and the bank is 207.990 um wide. At that width the M3 tracks lie symmetric in the outline (5,777 pitches of 36 nm plus twice their 9 nm offset), so a mirrored copy keeps every pin on a track. The logic band holds the input and output registers and the read select. At a cut across it under the macros, up to about 900 nets cross, because each macro output runs to its bit's read select and the write data of sub-banks 2 and 3 runs east past the pin zone. M2 and M4 give 43 horizontal tracks per um of band, 32 at the platform's global-route adjustment of 0.25, so the band is 37.8 um high, and 900 nets use 74% of its tracks. The 84 um macro row, the band and 1.32 um above the macros give 123.12 um, a whole number of rows.
 
-The bank's signal pins lie on its strip-facing edge, on the 130 um nearest its outer side, on M3 and M5 (about 16 pins per um for 2,133 signal pins, a third of the tracks). Its clock pin is at the middle of the same edge.
+The bank's signal pins lie on its strip-facing edge, on the 130 um nearest its outer side, all on M3 tracks (2,138 signal pins, about 16.6 per um, 60% of the tracks). Each pin stands where its net runs in the band: the write data of a sub-bank toward its macro edges, and the four lanes' read data of one bit side by side, the read groups west of sub-bank 1. One AND-OR per bit then gathers the four sub-banks, and each macro output crosses the band once. The bank's clock pin is at the middle of the same edge, also on M3.
 
-The four banks stand in a 2x2 arrangement around a horizontal center strip 100 um high, with a plain channel of 10 um between the west and east columns, so the die is 2 x 208 + 10 = 426 um wide and 2 x 120 + 100 = 340 um high. The strip holds the 86 um allocator with 7 um channel rows above and below it. The gap between the banks' pin zones is 426 - 2 x 130 = 166 um, which takes the 156 um allocator. ``u_bank0`` (northwest) is placed R0, ``u_bank1`` (northeast) MY, ``u_bank2`` (southwest) MX and ``u_bank3`` (southeast) R180, so that every bank faces the strip and no bank pin lies over the allocator.
+The four banks stand in a 2x2 arrangement around a horizontal center strip 100 um high, with a plain channel of 9.990 um between the west and east columns, so the die is 2 x 207.990 + 9.990 = 425.970 um wide and 2 x 123.12 + 100 = 346.24 um high. A mirrored bank puts the pin at x from its west edge at D - x on the die, so the die's width D must be 18 nm more than a multiple of 36 nm for the pins of the east banks to land on the top's M3 tracks, and every bank's origin is a multiple of 36 nm. The strip holds the 86 um allocator with 7 um channel rows above and below it. The gap between the banks' pin zones is 425.970 - 2 x 130 = 166 um, which takes the 156 um allocator. ``u_bank0`` (northwest) is placed R0, ``u_bank1`` (northeast) MY, ``u_bank2`` (southwest) MX and ``u_bank3`` (southeast) R180, so that every bank faces the strip and no bank pin lies over the allocator.
 
 The strip carries the data from west to east. The west end holds the ingress lane registers, FIFOs and handle registers. The allocator sits at the center, between the banks' pin zones. The egress holding buffers and the arbiter sit against its west side, beside the ingress lane control. The east end holds the read combine, the output registers and the register block. The read data of the two west banks is combined in the strip at their pins before it goes east, and likewise for the east banks, which leaves about 2,300 nets across the allocator's span. The top carries them on M6 over the allocator, in the channel rows beside it and on M6 over the banks, with repeaters in the strip.
 

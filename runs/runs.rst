@@ -97,6 +97,16 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - not run
      - not run
      - see record
+   * - bank-route
+     - 8d8612e
+     - ``corsica_bank``
+     - GDS, sign-off
+     - +15.7 (CTS), -18.9 (GRT), +52.6 (final), -51.3 (sign-off)
+     - -18.9 (GRT), -74.8 (sign-off)
+     - +3.8 (sign-off, FF)
+     - 0
+     - 0
+     - 1,575
 
 Records of the runs that decided something:
 
@@ -105,5 +115,6 @@ Records of the runs that decided something:
 * ``partitions-new-outline.rst``: the partitions on their new outlines, the clock tree and the first global route
 * ``top-first-placement.rst``: the top's first placement and global route, with planned abstracts
 * ``top-real-abstracts.rst``: the partitions rebuilt and the top placed on their abstracts, with the control pins in the strip's middle
+* ``bank-route.rst``: the bank's pin order, outline and macro orientation, its global and detailed route, GDS and sign-off
 
-The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The placement picture is from the run top-real-abstracts, the congestion picture from top-first-placement.
+The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The placement picture is from the run top-real-abstracts, the congestion picture from top-first-placement. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``.
