@@ -147,6 +147,16 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 611,470 (probe)
      - not run
      - see record
+   * - bank-route
+     - 8d8612e
+     - ``corsica_bank``
+     - GDS, sign-off
+     - +15.7 (CTS), -18.9 (GRT), +52.6 (final), -51.3 (sign-off)
+     - -18.9 (GRT), -74.8 (sign-off)
+     - +3.8 (sign-off, FF)
+     - 0
+     - 0
+     - 1,575
 
 Records of the runs that decided something:
 
@@ -160,5 +170,6 @@ Records of the runs that decided something:
 * ``top-global-route-probe.rst``: the first pass of the top's global route and where it overflows
 * ``targets-first.rst``: the target scripts and flat timing on the databases before routing and the top's clock tree
 * ``scan-shift.rst``: the top's own scan chains with their lockup latch and hop buffers, and the scan shift simulation of every level
+* ``bank-route.rst``: the bank's pin order, outline and macro orientation, its global and detailed route, GDS and sign-off
 
-The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-placement-closed, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the same run.
+The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-placement-closed, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the same run. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``.
