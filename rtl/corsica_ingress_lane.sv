@@ -155,9 +155,20 @@ module corsica_ingress_lane (
     end
   end
 
+  // The checks hold from the first reset on, since a simulation may start
+  // from random state. The flag drives nothing but the checks, so synthesis
+  // drops it.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // ring occupancy
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen_q) begin
       assert (!(accept && waiting_q == 2'd2))
         else $error("ingress cell accepted with two waiting");
       assert (waiting_q != 2'd3)

@@ -11,9 +11,10 @@ set clock_period 889
 # floorplan
 # The strip holds the allocator between two channel rows, and the channel
 # separates the bank columns, so the die follows from the two outlines and
-# these sizes.
+# these sizes. The channel keeps the east banks' origin on the 36 nm grid of
+# the banks' M3 pins, so that the mirrored copies stay on track.
 set channel_row_height 7.0
-set channel_width 10.0
+set channel_width 9.99
 set partition_halo 1.0
 
 # routing layers
