@@ -24,6 +24,58 @@ foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
 
+# clock gate flavors
+if {[info exists clock_gate_master]} {
+  set gate_master [$db findMaster $clock_gate_master]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+    }
+  }
+}
+
+# clock gates that the loop's inputs enable
+set loop_clock_gates {}
+if {[info exists loop_pins]} {
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $loop_pins {
+      if {[$bterm getIoType] eq "INPUT" && [string match $pattern [$bterm getName]]} {
+        lappend queue [$bterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [dict exists $seen $inst]} {
+        continue
+      }
+      dict set seen $inst 1
+      if {[string match ICG* [$master getName]]} {
+        lappend loop_clock_gates $inst
+        continue
+      }
+      if {[$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
+          lappend queue [$next getNet]
+        }
+      }
+    }
+  }
+  set gate_master [$db findMaster $loop_gate_master]
+  foreach inst $loop_clock_gates {
+    $inst swapMaster $gate_master
+  }
+  puts "loop clock gates: [llength $loop_clock_gates]"
+}
+
 # register tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets {*}$clock_tree_options
@@ -121,6 +173,98 @@ while {[llength $chain] == 0 || ($lead > $macro_clock_lead + $step / 2 && [lleng
   set lead [expr {$register_mean - [macro_arrival]}]
   set step [expr {max(5.0, $previous - $lead)}]
   puts [format "macro branch: lead %.1f ps with %d chain buffers, registers at %.1f ps" $lead $count $register_mean]
+}
+
+# loop gates without subtrees
+# The tree builder hangs two buffer levels under every clock gate, which puts
+# the gate about 100 ps ahead of its registers. A loop gate's enable counts
+# from the mean register arrival, so its registers are moved onto the gate's
+# output and the lost delay is put back in front of the gate.
+proc gate_sinks {net} {
+  set buffers {}
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        if {[[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+proc sink_arrival {sinks} {
+  set arrivals {}
+  foreach iterm $sinks {
+    lappend arrivals [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  }
+  return [mean $arrivals]
+}
+
+set pad_master [$db findMaster [lindex $clock_buffers 0]]
+set gate_target [dict create]
+set gate_sink_pins [dict create]
+foreach gate $loop_clock_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  lassign [gate_sinks $gated_net] buffers sinks
+  dict set gate_target $gate [sink_arrival $sinks]
+  dict set gate_sink_pins $gate $sinks
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne $gated_net} {
+      $iterm disconnect
+      $iterm connect $gated_net
+    }
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+set index 0
+for {set round 0} {$round < 8 && [llength $loop_clock_gates]} {incr round} {
+  estimate_parasitics -placement
+  set padded 0
+  set shortfall {}
+  foreach gate $loop_clock_gates {
+    set missing [expr {[dict get $gate_target $gate] - [sink_arrival [dict get $gate_sink_pins $gate]]}]
+    lappend shortfall $missing
+    if {$missing < 10.0} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set upstream [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $pad_master clk_loop_pad_$index]
+    set net [odb::dbNet_create $block clk_loop_pad_$index]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+    incr padded
+  }
+  puts [format "loop gates: round %d, registers up to %.1f ps early, %d pad buffers added" $round \
+    [tcl::mathfunc::max {*}$shortfall] $padded]
+  if {$padded == 0} {
+    break
+  }
 }
 detailed_placement
 

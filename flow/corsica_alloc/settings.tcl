@@ -54,3 +54,10 @@ set scan_chains 8
 set loop_region {12.0 20.0}
 set buffer_ports 1
 set place_density 0.70
+
+# clock tree
+# The LVT gates set up about 15 ps faster than the RVT ones that the RTL
+# names. The loop's gates take SLVT, whose enable setup at SS is about 35 ps
+# against 60 ps in RVT.
+set clock_gate_master ICGx1_ASAP7_75t_L
+set loop_gate_master ICGx2_ASAP7_75t_SL
