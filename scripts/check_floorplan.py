@@ -12,7 +12,7 @@ SETTINGS = [
     "macro_halo", "macro_channel", "pin_layers", "pin_sides", "max_routing_layer",
     "min_routing_layer", "supply_pin_layer", "scan_chains", "scan_master",
 ]
-ZONE_SETTINGS = ["pin_span", "clock_pin_x", "loop_pins", "loop_pin_window"]
+ZONE_SETTINGS = ["pin_span", "clock_pin_x", "loop_pins", "loop_pin_window", "macro_row"]
 PASS_THROUGH = ("BUF", "INV", "HB")
 
 
@@ -99,14 +99,18 @@ def check_macros(checker, block, settings, microns):
                 overlaps.append("%s/%s" % (first.getName(), second.getName()))
     checker.check("macro overlap", not overlaps, ", ".join(overlaps) or "none")
 
-    # facing pairs from west to east: mirrored, channel, upright, then back to back
+    # orientations from west to east, by default facing pairs (mirrored, channel,
+    # upright, then back to back); a channel lies wherever two pin edges face
     row = sorted(macros, key=lambda inst: inst.getBBox().xMin())
+    orientations = tcl_list(settings["macro_row"]) if "macro_row" in settings else \
+        ["MY" if index % 2 == 0 else "R0" for index in range(len(row))]
     problems = []
-    for index, macro in enumerate(row):
-        expected = "MY" if index % 2 == 0 else "R0"
+    if len(orientations) != len(row):
+        problems.append("%d macros against %d orientations" % (len(row), len(orientations)))
+    for index, (macro, expected) in enumerate(zip(row, orientations)):
         if macro.getOrient() != expected:
             problems.append("%s is %s, not %s" % (macro.getName(), macro.getOrient(), expected))
-        if index % 2 == 1:
+        if index > 0 and orientations[index - 1] == "MY" and expected == "R0":
             gap = microns(macro.getBBox().xMin() - row[index - 1].getBBox().xMax())
             if abs(gap - channel) > 0.1:
                 problems.append("channel before %s is %.2f um" % (macro.getName(), gap))
@@ -114,7 +118,7 @@ def check_macros(checker, block, settings, microns):
         if top_gap > 0.27:
             problems.append("%s stands %.2f um below the core's north edge" % (macro.getName(), top_gap))
     checker.check("macro pairs", not problems, "; ".join(problems) or
-                  "%d pairs facing across %.1f um channels against the north edge" % (len(row) // 2, channel))
+                  "%s facing across %.1f um channels against the north edge" % (" ".join(orientations), channel))
 
     # keep-out: no row and no standard cell within the halo
     intruders = []

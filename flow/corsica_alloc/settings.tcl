@@ -14,6 +14,7 @@ set target_utilization 0.56
 set max_utilization 0.66
 set macro_halo 2.0
 set macro_channel 12.0
+set macro_row {R0 MY R0 MY}
 
 # routing layers
 set min_routing_layer M2
