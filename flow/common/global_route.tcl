@@ -13,12 +13,48 @@ foreach {layer adjustment} $routing_adjustments {
 # global route
 # Congestion is allowed here so that the stage always reports it. Detailed
 # routing refuses a database with overflow.
-utl::teeStringBegin
-global_route -congestion_iterations 50 -allow_congestion -verbose \
-  -congestion_report_file $build_dir/5_1_grt_congestion.rpt
-set messages [utl::teeStringEnd]
-if {![regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
-  error "global route: no overflow total in the router's report"
+proc route_overflow {} {
+  global build_dir
+  utl::teeStringBegin
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $build_dir/5_1_grt_congestion.rpt
+  set messages [utl::teeStringEnd]
+  if {![regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
+    error "global route: no overflow total in the router's report"
+  }
+  return $overflow
+}
+set overflow [route_overflow]
+
+# timing repair on the routes' parasitics
+# The repaired and moved cells are routed incrementally, since a fresh route
+# takes other detours than the ones the repair saw (-123 ps against -49 ps at
+# SS). The incremental route prints no congestion table. Like the full route,
+# it writes its congestion report only when overflow remains, so a missing
+# report stands for none.
+if {[info exists grt_repair] && $grt_repair} {
+  puts "grt $design: first route overflow $overflow"
+  set_dont_use $dont_use_repair
+  set_max_fanout $max_fanout [current_design]
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -repair_tns 100
+  unset_dont_use {HB*}
+  if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+    puts "hold repair stopped: $message"
+  }
+  set repair_report $build_dir/5_1_grt_congestion_repair.rpt
+  file delete $repair_report
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $repair_report
+  set overflow 0
+  if {[file exists $repair_report]} {
+    foreach {match count} [regexp -all -inline -- {overflow:(\d+)} [read [open $repair_report]]] {
+      incr overflow $count
+    }
+  }
+  global_connect
 }
 
 write_db $build_dir/5_1_grt.odb

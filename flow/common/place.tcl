@@ -7,6 +7,83 @@ set_dont_use $dont_use_repair
 set_max_fanout $max_fanout [current_design]
 set block [ord::get_db_block]
 
+# registers at their pins
+# Global placement leaves some output registers far inside the level, next to
+# the logic that feeds them. The registers of the matched ports, the cells
+# between them and their pins, and every register under the same clock gate
+# with the gate are moved to the pins, so that the port's budget pays only for
+# the pin's wire and the feeding logic gets the rest of the cycle.
+if {[info exists pinned_registers]} {
+  set core_box [$block getCoreArea]
+  set targets [dict create]
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $pinned_registers {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {max([$core_box xMin], min([$core_box xMax], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core_box yMin], min([$core_box yMax] - [dbu 0.27], ([$box yMin] + [$box yMax]) / 2))}]
+    set net [$bterm getNet]
+    set chain {}
+    while {1} {
+      set source ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source [$iterm getInst]
+        }
+      }
+      if {$source eq "" || [llength $chain] > 4} {
+        set chain {}
+        break
+      }
+      lappend chain $source
+      if {[[$source getMaster] isSequential]} {
+        break
+      }
+      if {![regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+        set chain {}
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    foreach inst $chain {
+      dict set targets $inst [list $x $y]
+    }
+  }
+  foreach register [dict keys $targets] {
+    if {![[$register getMaster] isSequential] || [string match ICG* [[$register getMaster] getName]]} {
+      continue
+    }
+    set clock_net [[$register findITerm CLK] getNet]
+    set gate ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      continue
+    }
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $targets [$iterm getInst]]} {
+        dict set targets [$iterm getInst] [dict get $targets $register]
+      }
+    }
+    dict set targets $gate [dict get $targets $register]
+  }
+  dict for {inst location} $targets {
+    $inst setLocation {*}$location
+  }
+  puts "pinned registers: [dict size $targets] cells moved to their pins"
+  detailed_placement
+}
+
 # port buffers
 # A buffer at each pin takes the long wire off the modelled driver and load,
 # where a level's paths cross it from edge to edge.

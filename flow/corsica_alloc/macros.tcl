@@ -34,6 +34,9 @@ set channel_west [expr {$middle - $macro_channel / 2}]
 set channel_east [expr {$middle + $macro_channel / 2}]
 set macro_x [list [expr {$channel_west - 2 * $macro_width - 2 * $macro_halo}] [expr {$channel_west - $macro_width}] \
   $channel_east [expr {$channel_east + $macro_width + 2 * $macro_halo}]]
-foreach group {0 1 2 3} orientation $macro_row x $macro_x {
+# The placer puts the registers of groups 1 and 2 in the bands beside the
+# row and those of groups 0 and 3 below it, so groups 1 and 2 take the outer
+# macros.
+foreach group {1 0 3 2} orientation $macro_row x $macro_x {
   place_macro -macro_name [[dict get $groups $group] getName] -location [list $x $macro_y] -orientation $orientation
 }

@@ -21,6 +21,15 @@ set min_routing_layer M2
 set max_routing_layer M5
 set min_clock_layer M4
 
+# global route
+# The allocator's wiring runs west to east, between the west pins and the
+# macros, so its horizontal layers keep the platform's adjustment of 0.25
+# rather than the bank's 0.5 and 0.4.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+# Setup is repaired again on the routes' parasitics, where the nets around
+# the macros come out longer than placement estimates them.
+set grt_repair 1
+
 # pins
 # The egress holding buffers, the arbiter and the ingress lane control stand
 # against the west side, so the allocation loop (read set, request and
@@ -55,10 +64,17 @@ set scan_chains 8
 set loop_region {12.0 20.0}
 set buffer_ports 1
 set place_density 0.70
+# The write commands leave from the west edge, but the placer set the
+# registers of lanes 2 and 3 up to 120 um east, beside their groups.
+set pinned_registers {write_*}
 
 # clock tree
 # The LVT gates set up about 15 ps faster than the RVT ones that the RTL
 # names. The loop's gates take SLVT, whose enable setup at SS is about 35 ps
 # against 60 ps in RVT.
 set clock_gate_master ICGx1_ASAP7_75t_L
+# The tree's nets take no double-spacing rule. With it the router, after the
+# repair, dropped the rule from one net at a time on each congested pass and
+# had not finished after 15 minutes.
+set clock_tree_options {-sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none}
 set loop_gate_master ICGx2_ASAP7_75t_SL
