@@ -115,6 +115,8 @@ proc center {box} {
 # A buffer at each macro clock pin, fed from a chain of root buffers that
 # starts at the clock pin. The chain grows until the macros lead the mean
 # register arrival by macro_clock_lead.
+# Nets are named apart from their buffers, because a parasitics reader takes
+# a node of net X for a pin of an instance X.
 set leaf_master [$db findMaster $macro_clock_buffer]
 set chain_master [$db findMaster $clock_root_buffer]
 set heads {}
@@ -123,7 +125,7 @@ set leaf_y {}
 set index 0
 foreach iterm $macro_clock_pins {
   set buffer [odb::dbInst_create $block $leaf_master clk_macro_leaf_$index]
-  set net [odb::dbNet_create $block clk_macro_leaf_$index]
+  set net [odb::dbNet_create $block clknet_macro_leaf_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
@@ -147,7 +149,7 @@ set step 0.0
 while {[llength $chain] == 0 || ($lead > $macro_clock_lead + $step / 2 && [llength $chain] < 12)} {
   set stage [llength $chain]
   set buffer [odb::dbInst_create $block $chain_master clk_macro_chain_$stage]
-  set net [odb::dbNet_create $block clk_macro_chain_$stage]
+  set net [odb::dbNet_create $block clknet_macro_chain_$stage]
   $net setSigType CLOCK
   foreach head $heads {
     set input [$head findITerm A]
@@ -248,7 +250,7 @@ for {set round 0} {$round < 8 && [llength $loop_clock_gates]} {incr round} {
     set clock_pin [$gate findITerm CLK]
     set upstream [$clock_pin getNet]
     set buffer [odb::dbInst_create $block $pad_master clk_loop_pad_$index]
-    set net [odb::dbNet_create $block clk_loop_pad_$index]
+    set net [odb::dbNet_create $block clknet_loop_pad_$index]
     $net setSigType CLOCK
     $clock_pin disconnect
     $clock_pin connect $net

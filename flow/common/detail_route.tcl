@@ -12,13 +12,13 @@ if {![regexp {grt \S+: overflow (\d+)} $grt_log -> overflow] || $overflow != 0} 
   error "detailed route: the global route has overflow or no overflow figure"
 }
 
-detailed_route -output_drc $build_dir/5_2_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-
-# fill
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+# ROUTE_ITERATIONS bounds the router's passes for a trial route, which then
+# keeps its violations.
+set route_options {}
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  lappend route_options -droute_end_iter $::env(ROUTE_ITERATIONS)
+}
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -verbose 1 {*}$route_options
 
 write_db $build_dir/5_2_route.odb
 set violations [llength [regexp -all -inline {violation type} [read [open $build_dir/5_2_route_drc.rpt]]]]

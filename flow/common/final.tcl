@@ -3,15 +3,37 @@ source flow/common/open.tcl
 read_db $build_dir/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints
+set_layers
 set block [ord::get_db_block]
+
+# antennas
+# A diode repair reroutes the nets it touched, so it comes before fill.
+set antenna_rounds 0
+while {[set antenna_nets [check_antennas -report_file $build_dir/6_final_antennas.rpt]] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $build_dir/6_final_drc.rpt -verbose 1
+  incr antenna_rounds
+}
+puts "final $design: $antenna_nets antenna nets after $antenna_rounds repair rounds"
+
+# fill
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
 
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
 # timing on extracted parasitics
+# Each corner reads the extracted file for itself, since one extraction
+# annotates the corners unevenly.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
 set report_file $build_dir/6_final_timing.rpt
 set channel [open $report_file w]
 foreach corner $corners {
@@ -20,5 +42,8 @@ foreach corner $corners {
     [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }
 close $channel
-puts [read [open $report_file]]
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -corner slow -digits 1 >> $report_file
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -corner fast -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -violators >> $report_file
+puts [read [open $report_file] 400]
 finish_stage final
