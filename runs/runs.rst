@@ -97,6 +97,26 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - not run
      - not run
      - see record
+   * - alloc-route
+     - 7cc50d5
+     - ``corsica_alloc``
+     - placement (macros turned)
+     - +0.6 (place), -17.5 (CTS)
+     - -53.9 (CTS)
+     - +3.2 (CTS, FF)
+     - 4,841 (3 passes)
+     - not run
+     - 6,532
+   * - alloc-route
+     - 819d6a1
+     - ``corsica_alloc``
+     - GDS (trial route of two passes)
+     - -7.7 (CTS), -79.5 (GRT), -86.2 (route)
+     - -21.4 (CTS), -4,754 (GRT), -10,786 (route)
+     - +9.2 (CTS, FF), -13.3 (GRT, FF), -12.2 (route, FF)
+     - 0
+     - 6,922 (router)
+     - 6,514 (placed)
 
 Records of the runs that decided something:
 
@@ -105,5 +125,6 @@ Records of the runs that decided something:
 * ``partitions-new-outline.rst``: the partitions on their new outlines, the clock tree and the first global route
 * ``top-first-placement.rst``: the top's first placement and global route, with planned abstracts
 * ``top-real-abstracts.rst``: the partitions rebuilt and the top placed on their abstracts, with the control pins in the strip's middle
+* ``alloc-route.rst``: the allocator's clock gates clocked late, its macros turned to the logic, a global route without overflow and a first detailed route
 
 The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The placement picture is from the run top-real-abstracts, the congestion picture from top-first-placement.
