@@ -1,7 +1,7 @@
 Allocator from the clock tree to GDS
 ====================================
 
-The allocator ``corsica_alloc`` was taken from its placed database through the clock tree, global route, detailed route, antenna check, fill and GDS, and the full sign-off was run on it. The RTL is that of commit c082430. Every run used 4 threads, one at a time.
+The allocator ``corsica_alloc`` was taken from its placed database through the clock tree, the global route, a trial detailed route of two passes, the antenna check, fill and GDS. The sign-off was not run. The RTL is that of commit c082430, and every run used 4 threads, one at a time.
 
 Clock tree
 ----------
