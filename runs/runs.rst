@@ -157,6 +157,26 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 0
      - 0
      - 1,575
+   * - alloc-route
+     - 7cc50d5
+     - ``corsica_alloc``
+     - placement (macros turned)
+     - +0.6 (place), -17.5 (CTS)
+     - -53.9 (CTS)
+     - +3.2 (CTS, FF)
+     - 4,841 (3 passes)
+     - not run
+     - 6,532
+   * - alloc-route
+     - 819d6a1
+     - ``corsica_alloc``
+     - GDS (trial route of two passes)
+     - -7.7 (CTS), -79.5 (GRT), -86.2 (route)
+     - -21.4 (CTS), -4,754 (GRT), -10,786 (route)
+     - +9.2 (CTS, FF), -13.3 (GRT, FF), -12.2 (route, FF)
+     - 0
+     - 6,922 (router)
+     - 6,514 (placed)
 
 Records of the runs that decided something:
 
@@ -171,5 +191,6 @@ Records of the runs that decided something:
 * ``targets-first.rst``: the target scripts and flat timing on the databases before routing and the top's clock tree
 * ``scan-shift.rst``: the top's own scan chains with their lockup latch and hop buffers, and the scan shift simulation of every level
 * ``bank-route.rst``: the bank's pin order, outline and macro orientation, its global and detailed route, GDS and sign-off
+* ``alloc-route.rst``: the allocator's clock gates clocked late, its macros turned to the logic, a global route without overflow and a first detailed route
 
 The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-placement-closed, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the same run. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``.
