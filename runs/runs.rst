@@ -177,6 +177,16 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 0
      - 6,922 (router)
      - 6,514 (placed)
+   * - top-new-bank
+     - 582a63e (RTL), 9c6d6fa (tree stage)
+     - ``corsica_pb``
+     - clock tree
+     - -0.03 (placed), -108.9 (CTS)
+     - -2,011 (CTS, stage session)
+     - +16.2 (SS), +9.8 (FF)
+     - not run
+     - not run
+     - 4,283 (strip and channel)
 
 Records of the runs that decided something:
 
@@ -190,7 +200,8 @@ Records of the runs that decided something:
 * ``top-global-route-probe.rst``: the first pass of the top's global route and where it overflows
 * ``targets-first.rst``: the target scripts and flat timing on the databases before routing and the top's clock tree
 * ``scan-shift.rst``: the top's own scan chains with their lockup latch and hop buffers, and the scan shift simulation of every level
+* ``top-new-bank.rst``: the top rebuilt on the bank's new outline, with the sized clock gates
 * ``bank-route.rst``: the bank's pin order, outline and macro orientation, its global and detailed route, GDS and sign-off
 * ``alloc-route.rst``: the allocator's clock gates clocked late, its macros turned to the logic, a global route without overflow and a first detailed route
 
-The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-placement-closed, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the same run. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``.
+The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``.
