@@ -36,6 +36,17 @@ module corsica_bank #(
     reset_n_q <= rst_n;
   end
 
+  // The checks hold from the first reset on, since a simulation may start
+  // from random state. The flag drives nothing but the checks, so synthesis
+  // drops it.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
   // write command registers
   logic [SUBBANKS-1:0]     write_enable_q;
   logic [ADDRESS_BITS-1:0] write_address_q [SUBBANKS];
@@ -156,7 +167,7 @@ module corsica_bank #(
 
     // the allocator keeps writes off the sub-banks being read
     always_ff @(posedge clk) begin
-      if (reset_n_q) begin
+      if (reset_n_q && reset_seen_q) begin
         assert (!(write_enable_q[j] && read_active))
           else $error("read and write on sub-bank %0d", j);
         assert ($countones({read_hit[3][j], read_hit[2][j], read_hit[1][j], read_hit[0][j]}) <= 1)
@@ -201,7 +212,17 @@ module corsica_bank #(
       end
     end
 
-    assign output_enable = lane_valid | read_valid_q[l] | !reset_n_q;
+    // The gate's enable comes from registers alone. The gate's clock arrives
+    // well ahead of the registers' clock, so an enable decoded through the
+    // reset register's fan-out missed setup there. The register holds the
+    // value that lane_valid | !reset_n_q takes in the next cycle.
+    logic select_enable_q;
+
+    always_ff @(posedge clk) begin
+      select_enable_q <= !rst_n | (reset_n_q & (|read_hit[l]));
+    end
+
+    assign output_enable = select_enable_q | read_valid_q[l];
 
     corsica_clock_gate u_output_gate (
       .clk       (clk),

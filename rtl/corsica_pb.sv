@@ -334,8 +334,18 @@ module corsica_pb (
   assign scan_out[corsica_pkg::SCAN_CHAINS-1:TOP_CHAIN_BASE] = '0;
 
   // one reader per sub-bank
+  // The check holds from the first reset on, since a simulation may start
+  // from random state. The flag drives nothing but the check.
+  logic reset_seen_q = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (core_reset_n) begin
+    if (!core_reset_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset_n && reset_seen_q) begin
       for (int l = 0; l < LANES; l++) begin
         for (int m = 0; m < l; m++) begin
           assert (!(win[l] && win[m] && head_subbank[4*l +: 4] == head_subbank[4*m +: 4]))

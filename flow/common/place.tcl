@@ -95,6 +95,48 @@ if {$buffer_ports} {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# buffers at the remaining ports
+# Where a level's ports mostly meet registers, which repair then buffers,
+# only the ports whose nets still reach other logic (clock gate enables, a
+# scan-out flop's functional load) get a buffer at the pin.
+if {!$buffer_ports} {
+  set port_buffer_cell [lindex $min_buffer 0]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set logic 1
+      }
+    }
+    if {!$logic || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location $location \
+        -buffer_name port_buffer_$buffered
+    } else {
+      insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports [$bterm getName]] -location $location \
+        -buffer_name port_buffer_$buffered
+    }
+    incr buffered
+  }
+  puts "port buffers: $buffered ports met logic"
+  detailed_placement
+}
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 

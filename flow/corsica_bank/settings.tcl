@@ -57,5 +57,6 @@ set hold_margin 6.0
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 
 # placement
+# Most ports meet a register; place.tcl buffers those that meet other logic.
 set buffer_ports 0
 set place_density 0.60

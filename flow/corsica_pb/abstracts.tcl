@@ -51,6 +51,23 @@ file mkdir $views
 write_timing_model -library_name ${level}_$tag $views/${level}_$tag.lib
 if {$corner eq "slow" && !$built} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  # The global router reads a block's obstruction on its highest layer as a
+  # partial blockage of the layer above too: with M5 in the abstracts, M6
+  # kept 2.26 of its 3.94 million track edges over the die, and without it
+  # all of them. M5 leaves the abstract here, and the top puts the same
+  # rectangle back as a routing blockage of its own (partitions.tcl), which
+  # the detailed router honours alike.
+  set channel [open $views/$level.lef]
+  set lef [read $channel]
+  close $channel
+  set top_layer $max_routing_layer
+  set pattern "\n    LAYER $top_layer ;\n     RECT \[^\n\]*\n(?=  END\n)"
+  if {[regsub $pattern $lef "\n" lef] != 1} {
+    error "abstract of $level: no single $top_layer obstruction to move"
+  }
+  set channel [open $views/$level.lef w]
+  puts -nonewline $channel $lef
+  close $channel
 }
 
 # The top balances its registers to this mean arrival behind the clock pin.

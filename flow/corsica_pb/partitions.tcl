@@ -52,6 +52,23 @@ set alloc_x [expr {($die_width - $alloc_width) / 2}]
 set alloc_y [expr {$bank_height + $channel_row_height}]
 place_partition [lindex $allocators 0] $alloc_x $alloc_y R0
 
+# A rectangle of a master in the die's coordinates, for a placed instance.
+proc placed_rect {inst x0 y0 x1 y1} {
+  set box [$inst getBBox]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  switch [$inst getOrient] {
+    R0 { set rect [list $x0 $y0 $x1 $y1] }
+    MY { set rect [list [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1] }
+    MX { set rect [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] }
+    R180 { set rect [list [expr {$width - $x1}] [expr {$height - $y1}] [expr {$width - $x0}] [expr {$height - $y0}]] }
+    default { error "[$inst getName]: orientation [$inst getOrient] is not placed by this script" }
+  }
+  lassign $rect x0 y0 x1 y1
+  return [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]]
+}
+
 # top routing over partitions
 # Only M6 and M7 cross a partition. The blockage stops short of the outline,
 # so the pins on the edge remain reachable through the abstract's own cutouts.
@@ -66,6 +83,23 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block [[$db getTech] findLayer $layer_name] \
       [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
       [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]
+  }
+  # The abstract leaves its highest layer out (abstracts.tcl): that layer
+  # is blocked here over the abstract's obstruction one layer below.
+  set top_layer [lindex $partition_layers end]
+  set below_layer [lindex $partition_layers end-1]
+  set moved 0
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if {[[$obstruction getTechLayer] getName] ne $below_layer} {
+      continue
+    }
+    lassign [placed_rect $inst [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]] \
+      x0 y0 x1 y1
+    odb::dbObstruction_create $block [[$db getTech] findLayer $top_layer] $x0 $y0 $x1 $y1
+    incr moved
+  }
+  if {$moved == 0} {
+    error "[$inst getName]: no $below_layer obstruction in its abstract"
   }
   puts [format "%s %s at (%.3f, %.3f) %s" [$inst getName] [[$inst getMaster] getName] \
     [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient]]
