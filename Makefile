@@ -20,8 +20,8 @@ hash_inputs = @mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.tmp && \
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-grt bank-route bank-final
-.PHONY: alloc-synth alloc-floorplan alloc-global-place alloc-place alloc-cts alloc-grt alloc-route alloc-final
+.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-grt bank-route bank-eco bank-final
+.PHONY: alloc-synth alloc-floorplan alloc-global-place alloc-place alloc-cts alloc-grt alloc-route alloc-eco alloc-final
 .PHONY: bank-check alloc-check bank-image alloc-image ci-flow check-floorplan-fails
 
 # bank partition
@@ -32,6 +32,7 @@ bank-place: build/corsica_bank/3_place.odb
 bank-cts: build/corsica_bank/4_cts.odb
 bank-grt: build/corsica_bank/5_1_grt.odb
 bank-route: build/corsica_bank/5_2_route.odb
+bank-eco: build/corsica_bank/5_3_eco.odb
 bank-final: build/corsica_bank/6_final.gds
 bank-image: build/corsica_bank/3_place.png
 bank-check: build/corsica_bank/3_place.odb
@@ -45,6 +46,7 @@ alloc-place: build/corsica_alloc/3_place.odb
 alloc-cts: build/corsica_alloc/4_cts.odb
 alloc-grt: build/corsica_alloc/5_1_grt.odb
 alloc-route: build/corsica_alloc/5_2_route.odb
+alloc-eco: build/corsica_alloc/5_3_eco.odb
 alloc-final: build/corsica_alloc/6_final.gds
 alloc-image: build/corsica_alloc/3_place.png
 alloc-check: build/corsica_alloc/3_place.odb
@@ -81,7 +83,7 @@ build/%/4_cts.odb: build/%/4_cts.sha256
 	$(call run_openroad,$*,$(@D)/4_cts,flow/common/cts.tcl)
 
 build/%/5_1_grt.sha256: build/%/4_cts.odb constraints/%.sdc $(COMMON) flow/%/settings.tcl \
-  flow/common/global_route.tcl FORCE
+  flow/%/route.tcl flow/common/global_route.tcl FORCE
 	$(hash_inputs)
 # The stage saves its pictures, which Qt draws without a display.
 build/%/5_1_grt.odb: build/%/5_1_grt.sha256
@@ -93,7 +95,14 @@ build/%/5_2_route.sha256: build/%/5_1_grt.odb constraints/%.sdc $(COMMON) flow/%
 build/%/5_2_route.odb: build/%/5_2_route.sha256
 	$(call run_openroad,$*,$(@D)/5_2_route,flow/common/detail_route.tcl)
 
-build/%/6_final.sha256: build/%/5_2_route.odb constraints/%.sdc $(COMMON) flow/%/settings.tcl \
+# The last violations are repaired on the extracted routed database.
+build/%/5_3_eco.sha256: build/%/5_2_route.odb constraints/%.sdc $(COMMON) flow/%/settings.tcl \
+  flow/common/eco.tcl FORCE
+	$(hash_inputs)
+build/%/5_3_eco.odb: build/%/5_3_eco.sha256
+	$(call run_openroad,$*,$(@D)/5_3_eco,flow/common/eco.tcl)
+
+build/%/6_final.sha256: build/%/5_3_eco.odb constraints/%.sdc $(COMMON) flow/%/settings.tcl \
   flow/common/final.tcl FORCE
 	$(hash_inputs)
 build/%/6_final.odb: build/%/6_final.sha256

@@ -1,6 +1,9 @@
 source flow/common/open.tcl
 
 read_db $build_dir/4_cts.odb
+# settings of the routing stages alone, so that changing them redoes no
+# earlier stage
+source flow/$level/route.tcl
 set ::clock_tree_built 1
 read_constraints
 set_layers
@@ -39,9 +42,12 @@ if {[info exists grt_repair] && $grt_repair} {
   estimate_parasitics -global_routing
   repair_design
   repair_timing -setup -repair_tns 100
-  unset_dont_use {HB*}
-  if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
-    puts "hold repair stopped: $message"
+  # A level may leave hold to the repair on its extracted routes (eco.tcl).
+  if {![info exists grt_hold_repair] || $grt_hold_repair} {
+    unset_dont_use {HB*}
+    if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+      puts "hold repair stopped: $message"
+    }
   }
   set repair_report $build_dir/5_1_grt_congestion_repair.rpt
   file delete $repair_report

@@ -2,7 +2,7 @@ source flow/common/open.tcl
 set abstract_stage built
 source flow/$level/views.tcl
 read_partition_views
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_layers

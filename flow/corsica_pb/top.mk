@@ -86,7 +86,11 @@ top-final: $(TOP_BUILD)/6_final.gds
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/detail_route.tcl
 	$(call run_openroad,corsica_pb,$(@D)/5_2_route,$(TOP_FLOW)/detail_route.tcl)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/final.tcl
+# The last violations are repaired on the extracted routed database.
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl
+	$(call run_openroad,corsica_pb,$(@D)/5_3_eco,flow/common/eco.tcl)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/final.tcl
 	$(call run_openroad,corsica_pb,$(@D)/6_final,$(TOP_FLOW)/final.tcl)
 
 # The top's stream merges the partitions' final layouts.
