@@ -184,6 +184,8 @@ Memories
 
 Both macros are used through the wrappers ``corsica_cell_ram`` and ``corsica_free_list_ram``. The kit gives them a typical-corner view only, so every timing figure that involves a macro is an estimate, and the sign-off applies a 10% derate to them. The ``fakeram_256x128`` inputs need 50 ps of hold at every corner.
 
+Each bank lane's output register (256 bits) sits behind a clock gate that opens when the lane has a valid read, in the cycle after one and in reset. The gate's enable comes from one register a lane, which holds the value that the lane's select and reset registers give in the next cycle, because the gate's clock arrives about 170 ps before the registers' clock, and an enable decoded through the reset register's fan-out missed setup there by 51 ps.
+
 Clocks, resets and modes
 ------------------------
 
@@ -292,6 +294,8 @@ The strip carries the data from west to east. The west end holds the ingress lan
 Ingress and handle return lie on the west edge, egress handles and read data on the east edge, and the register bus with its reset and phase on the south edge. The west and east edges each carry about 1,084 pins, on M4 and M6 along the strip and on M6 along the banks. The ``clk`` port is on the south edge at the central channel.
 
 Routing layers: the partitions route on M1 to M5, the top on M1 to M7 with only M6 and M7 over the partitions, and power uses M8 and M9.
+
+The partitions' abstracts carry their obstructions on M1 to M4 only, and the top blocks M5 over the same rectangle with a routing blockage of its own. The global router reads a block's obstruction on its highest layer as a partial blockage of the layer above as well: with M5 in the abstracts, M6 kept 2.26 of its 3.94 million track edges over the die, about 45% of its tracks over the partitions. The detailed router honours the top's blockage as it would the abstract's.
 
 Clock tree
 ----------

@@ -68,7 +68,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set_dont_use $dont_use_repair
 set_max_fanout $max_fanout [current_design]
-repair_timing -setup -repair_tns 100
+# Rebuffering stops the repair here (RSZ-0074, no tree from the global
+# routes of a routed net), so the setup repair sizes, swaps and clones only.
+repair_timing -setup -repair_tns 100 -skip_buffering
 unset_dont_use {HB*}
 if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
   puts "eco hold repair stopped: $message"

@@ -21,8 +21,11 @@ set_global_routing_layer_adjustment M6-M7 0.10
 # routing refuses a database with overflow.
 set congestion_iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 50}]
 utl::teeStringBegin
+# The router's timing-driven mode estimated parasitics and slack at every
+# maze pass (CalculatePartialSlack), and 50 rounds of rip-up had not ended
+# after 50 minutes, so the top routes for congestion alone.
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose \
-  -congestion_report_file $build_dir/5_1_grt_congestion.rpt
+  -critical_nets_percentage 0 -congestion_report_file $build_dir/5_1_grt_congestion.rpt
 set messages [utl::teeStringEnd]
 if {![regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
   error "global route: no overflow total in the router's report"
