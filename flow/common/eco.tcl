@@ -68,8 +68,14 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set_dont_use $dont_use_repair
 set_max_fanout $max_fanout [current_design]
-# Rebuffering stops the repair here (RSZ-0074, no tree from the global
-# routes of a routed net), so the setup repair sizes, swaps and clones only.
+# The bank's extracted slews came 7 ps over the limit at five pins, which
+# the placement estimate had kept under it, so the slew repair keeps a
+# margin. Rebuffering stops the repair here (RSZ-0074, no tree from the
+# global routes of a routed net), so a failed slew repair is reported and
+# the setup repair sizes, swaps and clones only.
+if {[catch {repair_design -slew_margin 10} message]} {
+  puts "eco slew repair stopped: $message"
+}
 repair_timing -setup -repair_tns 100 -skip_buffering
 unset_dont_use {HB*}
 if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {

@@ -9,6 +9,15 @@ set_layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
 set block [ord::get_db_block]
 
+# The tree's nets lose their non-default rule. With it, the router gave up
+# on its rip-up rounds, took the rule off a few clock nets (GRT-0273) and
+# began the rounds again, which had not ended after 70 minutes.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # layer adjustments
 # M2 and M3 keep room for pin access in the strip, and M6 and M7 carry the
 # nets across the allocator and the banks, so they are derated least.
