@@ -187,6 +187,16 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - not run
      - not run
      - 4,283 (strip and channel)
+   * - bank-signoff
+     - 75d1a96
+     - ``corsica_bank``
+     - GDS, sign-off PASS
+     - -0.8 (routed), +2.6 (ECO), +2.0 (sign-off)
+     - 0
+     - -25.9 (routed, FF), +5.1 (ECO, FF), +5.1 (sign-off)
+     - 0
+     - 0
+     - 1,681
 
 Records of the runs that decided something:
 
@@ -203,5 +213,6 @@ Records of the runs that decided something:
 * ``top-new-bank.rst``: the top rebuilt on the bank's new outline, with the sized clock gates
 * ``bank-route.rst``: the bank's pin order, outline and macro orientation, its global and detailed route, GDS and sign-off
 * ``alloc-route.rst``: the allocator's clock gates clocked late, its macros turned to the logic, a global route without overflow and a first detailed route
+* ``bank-signoff.rst``: the bank's gate enable, port buffers and the ECO stage, and its first sign-off that passes
 
 The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``.
