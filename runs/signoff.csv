@@ -1,4 +1,19 @@
 name,figure,value
+corsica_alloc,bench_cycles,1359
+corsica_alloc,bench_read_cells_per_cycle,4
+corsica_alloc,bench_write_cells_per_cycle,4
+corsica_alloc,cell_area_um2,7498.06
+corsica_alloc,core_area_um2,12872.4
+corsica_alloc,die_area_um2,13416
+corsica_alloc,excepted_endpoints,0
+corsica_alloc,exceptions,2
+corsica_alloc,hold_slack_ns,0.008109
+corsica_alloc,period_ns,0.889
+corsica_alloc,power_mw,39.5368
+corsica_alloc,setup_slack_ns,-1.72978
+corsica_alloc,synth_cells,36631
+corsica_alloc,timed_endpoints,40108
+corsica_alloc,wire_length_um,343144
 corsica_bank,bench_cycles,1359
 corsica_bank,bench_read_cells_per_cycle,4
 corsica_bank,bench_write_cells_per_cycle,4

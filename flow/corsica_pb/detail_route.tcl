@@ -23,8 +23,7 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} {
   error "detailed route: the global route has overflow $overflow"
 }
 
-detailed_route -output_drc $build_dir/5_2_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1 {*}$route_options
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -verbose 1 {*}$route_options
 
 write_db $build_dir/5_2_route.odb
 set violations [llength [regexp -all -inline {violation type} [read [open $build_dir/5_2_route_drc.rpt]]]]

@@ -14,7 +14,7 @@ set antenna_rounds 0
 while {[set antenna_nets [check_antennas -report_file $build_dir/6_final_antennas.rpt]] && $antenna_rounds < 3} {
   repair_antennas
   detailed_route -output_drc $build_dir/6_final_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+    -verbose 1
   incr antenna_rounds
 }
 puts "final $design: $antenna_nets antenna nets after $antenna_rounds repair rounds"
