@@ -66,16 +66,12 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # allocation loop
 # The loop runs through the top's arbiter and ingress control in one cycle.
 # The read set reaches the pins by 300 ps and a request by 600 ps, and
-# available must leave by 530 ps. Shift mode holds the loop to the registered
-# budgets.
+# available must leave by 530 ps, in every mode: with the registered budgets
+# of shift mode (40% in, 75% out of its 10 ns) the path from read_set to
+# available had no time at all.
 set read_set_max 300
 set request_max 600
 set available_max [expr {$period - 530}]
-if {$mode eq "shift"} {
-  set read_set_max $input_max
-  set request_max $input_max
-  set available_max $output_max
-}
 set_input_delay {*}$outside -max $read_set_max [get_ports {read_set[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {read_set[*]}]
 set_input_delay {*}$outside -max $request_max [get_ports {request[*]}]

@@ -42,7 +42,18 @@
     "inc": [],
     "instance": "dut.u_alloc",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=overflow",
+      "+test=group_read",
+      "+test=stranded",
+      "+test=bad_free",
+      "+test=reset_alone",
+      "+test=reset_joint",
+      "+test=registers",
+      "+test=churn",
+      "+test=refill"
     ]
   },
   "spec": "doc/specification.rst",

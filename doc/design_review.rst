@@ -46,7 +46,7 @@ The plan was reviewed against the statement of work by working concrete cases th
      - major
      - After a core reset a stale handle is read, its pointer is freed while it is still among the fresh words, and it is later handed out twice.
      - One allocated bit per pointer. A read of a pointer that is not allocated frees nothing and is counted as a bad free.
-     - Bench run ``test=bad_free``: never-returned handles, handles held across a core reset, one handle on two lanes at once, a handle read twice, and ``test=churn``, which reads every freed handle a second time. Pass (commit 4176ea8).
+     - Bench run ``test=bad_free``: never-returned handles, handles held across a core reset, one handle on two lanes at once, a handle read twice, and ``test=churn``, which reads every freed handle a second time. Pass (commit 4176ea8). Later ``test=bad_free`` also presents all 4,096 handles held across a core reset and audits the free and bad-free counts over the register bus, and ``test=churn`` reads one address in each row not yet handed out since the reset; both pass, and the allocator's mutant draw caught 28 of 30.
    * - DR-8
      - major
      - With the read combine at the east end, about 3,360 nets cross the die center against 1,248 tracks beside the allocator.

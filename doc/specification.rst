@@ -325,6 +325,8 @@ The top's own registers and clock gates are clocked by the tool's tree, with the
 
 Inside the bank, the macro clock pins are clocked about 60 ps ahead of the registers that drive them, so that the 50 ps hold of the macro inputs is met without delay cells and hold buffers stay under 10% of the cell area. Those paths keep over 500 ps of setup slack.
 
+The macro branch is mostly wire, and the register tree mostly cells, so the lead holds at the slow corner (54 to 75 ps) but turns into a lag of about 31 ps at the fast corner on the extracted routes. The 262 delay cells that this costs on the macros' write data are added by the ECO stage, which repairs slews, setup and hold on each level's extracted routed database and routes it again before the final stage.
+
 Partition port budgets
 ----------------------
 

@@ -1,7 +1,7 @@
 alloc-signoff: the allocator routed and its first full sign-off
 ==============================================================
 
-Run of ``make alloc-final`` (floorplan to placement at 5 threads, the clock tree at 6, the rest at 6) and ``signoff run signoff/corsica_alloc.toml --record``. Synthesis to clock tree were made at e75a6a1, the global and detailed route at 6e37269 with the routing settings of 75d1a96 (``route.tcl``), and the ECO and final stages at 75d1a96. The sign-off configuration gained the constant ``write_subbank`` bits under ``[[allow]]`` and the banks' memory under ``[[macro]]`` (the top's bench elaborates the banks), and its second run (with ``--record``) is the one reported here. A third run, with the six rows in signoff/pending, reads ``SIGNOFF OPEN corsica_alloc (not signed off): 24 passed; open: mutants, slack, clocks, electrical``.
+Run of ``make alloc-final`` (floorplan to placement at 5 threads, the clock tree at 6, the rest at 6) and ``signoff run signoff/corsica_alloc.toml --record``. Synthesis to clock tree were made at e75a6a1, the global and detailed route at 6e37269 with the routing settings of 75d1a96 (``route.tcl``), and the ECO and final stages at 75d1a96. The sign-off configuration gained the constant ``write_subbank`` bits under ``[[allow]]`` and the banks' memory under ``[[macro]]`` (the top's bench elaborates the banks), and its second run (with ``--record``) is the one reported here. A third run, with the six rows in signoff/pending, read ``SIGNOFF OPEN corsica_alloc (not signed off): 24 passed; open: mutants, slack, clocks, electrical``. The last run, on the same database with the loop's shift budgets and the stronger bench, reads ``SIGNOFF OPEN corsica_alloc (not signed off): 24 passed; open: slack, clocks, electrical`` (mutants PASS), with four rows pending.
 
 What changed against alloc-route
 --------------------------------
@@ -37,11 +37,11 @@ The run's own notes: the DRC deck ran on 36 of the die's 144 windows, the kit ha
 What it decided
 ---------------
 
-Each miss stands in signoff/pending with its figure and cause:
+Each remaining miss stands in signoff/pending with its figure and cause:
 
 * setup at SS, -60.5 ps: group 3's queue counters to its free-list macro's write data; sizing alone recovered 41 ps, and the rest needs buffering or placement, which the ECO stage cannot do on this database (RSZ-0074)
 * the output registers' wires to the east pins, -22.0 ps over 66 ports
-* the shift mode's loop budgets: the constraints give ``read_set``, ``request`` and ``available`` the default budgets in shift, which leave the combinational path from ``read_set`` to ``available`` no time (-1,730 ps). The loop's budgets must hold in both modes, in the constraints and in the configuration.
+* the shift mode's loop budgets: the constraints gave ``read_set``, ``request`` and ``available`` the default budgets in shift (40% in and 75% out of 10 ns), which left the combinational path from ``read_set`` to ``available`` no time (-1,730 ps). The constraints and the configuration now give the loop its fixed budgets in both modes; the flow's own mode is unchanged, so the database stands, and the sign-off run on it afterwards no longer fails in shift (its setup figure is -60.5 ps, recorded with ``--record``). This row left signoff/pending.
 * slews, ten pins after the ECO's repair
 * clock slew at TT: the loop's clock gates drive up to 20 registers each with the tree's buffers taken out below them (alloc-route), and 106 clock pins see up to 260 ps
-* mutants: 20 of 30 caught. The survivors (the gather head inverted, a pointer gate's enable inverted, the free-list macro's read clock inverted, a bitmap row's reset stuck, one gather pointer bit inverted) need tests that observe them; the bench has not been changed yet.
+* mutants: 20 of 30 caught. The allocator's configuration ran only the workload test on each mutant, which barely reuses a pointer. Its run list now holds the bench's twelve runs, and the bench gained three checks (``bad_free``: all 4,096 handles held across a core reset are presented, then the free and bad-free counts are audited over the register bus and the groups refilled; ``churn``: a read of one address in each row not yet handed out since the reset; ``stranded``: rounds of one free per sub-bank with the groups full). ``signoff run --only lock,design,bench,mutants`` on that bench caught 28 of 30 (93.3%) and 19 of 20 in control logic, and the top's draw stayed at 30 of 30 and 20 of 20. The three survivors all touch only the rotation state of a free-list macro's read arbiter (``read_last``). A simulation with a request counter added to a copy of the RTL outside the repository saw at most one read request per group in any cycle over all twelve runs, which is why no run observes them; the sign-off's own proof did not settle them in its time. The row left signoff/pending.

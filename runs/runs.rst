@@ -234,7 +234,7 @@ Records of the runs that decided something:
 * ``bank-route.rst``: the bank's pin order, outline and macro orientation, its global and detailed route, GDS and sign-off
 * ``alloc-route.rst``: the allocator's clock gates clocked late, its macros turned to the logic, a global route without overflow and a first detailed route
 * ``bank-signoff.rst``: the bank's gate enable, port buffers and the ECO stage, and its first sign-off that passes
-* ``alloc-signoff.rst``: the allocator's full detailed route, its ECO and its first full sign-off, with six misses pending
+* ``alloc-signoff.rst``: the allocator's full detailed route, its ECO and its first full sign-off, with five misses pending
 * ``top-global-route.rst``: the router's reading of the abstracts' M5 as a blockage of M6, and the top's global route without its timing-driven mode and non-default rules
 
 The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``.

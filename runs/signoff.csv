@@ -10,7 +10,7 @@ corsica_alloc,exceptions,2
 corsica_alloc,hold_slack_ns,0.008109
 corsica_alloc,period_ns,0.889
 corsica_alloc,power_mw,39.5368
-corsica_alloc,setup_slack_ns,-1.72978
+corsica_alloc,setup_slack_ns,-0.060541
 corsica_alloc,synth_cells,36631
 corsica_alloc,timed_endpoints,40108
 corsica_alloc,wire_length_um,343144

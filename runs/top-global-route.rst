@@ -55,4 +55,6 @@ Of the 18,514 gcell edges that the congestion report lists, 8,575 lie over the a
 What it decided
 ---------------
 
-The abstracts leave their top layer to the top's own blockage. The top's global route is not yet free of overflow: a trial detailed route was started from it (see the README for its state), and the full 50-round run of the stage was left running at the end of this record.
+A trial detailed route from the ten-round global route (``ROUTE_ITERATIONS=4``, 12 threads) ended its first pass after 26 minutes with 778,530 violations (M2 244,476, M6 240,646, M3 112,624, M1 67,785, M4 63,756, M5 49,243) at a peak of 19.5 GB, and was stopped there. So the top does not route from this global route, and neither its GDS nor its sign-off was made.
+
+The abstracts leave their top layer to the top's own blockage. The top's global route is not yet free of overflow. What the remaining overflow asks for is more horizontal room for the west-east traffic: over the allocator only M6 runs that way, since the partition owns M1 to M5 and M8 carries the power straps, while the vertical M7 is used at 18%. Signal tracks on M8 between the straps, or a taller strip, are the candidates for the next floorplan.

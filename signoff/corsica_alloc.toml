@@ -31,17 +31,17 @@ reason = "scan chains are stitched by location after global placement"
 
 [[timing.port]]
 name = ["read_set*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = ["request*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["available*"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.359]
 
 [[timing.port]]

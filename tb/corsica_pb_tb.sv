@@ -1750,6 +1750,35 @@ module corsica_pb_tb;
     for (int group = 0; group < LANES; group++) begin
       register_check(12'h020 + 12'(4 * group), 32'h0);
     end
+
+    // one pointer at a time into an empty sub-bank
+    // Each free leaves a sub-bank with a single ready pointer, which is taken
+    // before the next free, so its prefetch words alternate between one pointer
+    // and none.
+    for (int round = 0; round < 3; round++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          egress_plan[lane].push_back(stock_take(4 * lane + bank));
+        end
+      end
+      wait_quiet();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int index = 0; index < BANKS; index++) begin
+          ingress_plan[lane].push_back(random_cell());
+        end
+      end
+      wait_quiet(1'b1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (fifo[lane].size() != 0) begin
+          fail($sformatf("round %0d: lane %0d still has %0d cells waiting after one free per sub-bank", round, lane, fifo[lane].size()));
+        end
+      end
+    end
+    for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+      if (stock[subbank].size() != CELLS) begin
+        fail($sformatf("sub-bank %0d holds %0d handles after the single frees", subbank, stock[subbank].size()));
+      end
+    end
     drain();
     audit();
   endtask
@@ -1793,8 +1822,9 @@ module corsica_pb_tb;
 
   // second reads
   // Each freed handle is read again, and so is the last address allocated in each
-  // group, in every member. All of them must count as bad frees.
-  task automatic read_again(ref handle_t freed [LANES][$]);
+  // group, in every member, and one address of every row of 32 that has not been
+  // handed out since the reset. All of them must count as bad frees.
+  task automatic read_again(ref handle_t freed [LANES][$], input int issued_rows = CELLS / 32);
     int bad_before [LANES];
     int expected;
     expected = 0;
@@ -1808,6 +1838,10 @@ module corsica_pb_tb;
     for (int group = 0; group < LANES; group++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         egress_plan[bank].push_back({bank[1:0], group[1:0], last_handle[group][7:0]});
+        for (int row = issued_rows; row < CELLS / 32; row++) begin
+          egress_plan[bank].push_back({bank[1:0], group[1:0], 8'(32 * row + random_below(32))});
+          expected++;
+        end
       end
     end
     wait_quiet();
@@ -1857,7 +1891,7 @@ module corsica_pb_tb;
         end
       end
       free_by_group(freed);
-      read_again(freed);
+      read_again(freed, row + 1);
     end
 
     // reallocation of freed pointers
@@ -1986,7 +2020,39 @@ module corsica_pb_tb;
     for (int group = 0; group < LANES; group++) begin
       register_check(12'h020 + 12'(4 * group), 32'h0);
     end
+    stale_full();
+    fill_groups();
     drain();
+    audit();
+  endtask
+
+  // every pointer allocated, then a core reset and every held handle read
+  // Every read must count as a bad free and leave the free counts at 1,024. Lane l
+  // reads the sub-banks with s mod 4 = l, so the lanes never meet on one sub-bank
+  // and the whole bitmap is looked up in about 1,024 cycles.
+  task automatic stale_full();
+    handle_t stale [LANES][$];
+    int presented;
+    presented = 0;
+    for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
+      if (stock[subbank].size() != CELLS) begin
+        fail($sformatf("sub-bank %0d holds %0d handles before the core reset", subbank, stock[subbank].size()));
+      end
+      while (stock[subbank].size() != 0) begin
+        stale[subbank % LANES].push_back(stock_take(subbank));
+        presented++;
+      end
+    end
+    core_pin = 1'b0;
+    run_cycles(4);
+    core_pin = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (stale[lane].size() != 0) begin
+        egress_plan[lane].push_back(stale[lane].pop_front());
+      end
+    end
+    wait_core_ready();
+    $display("%0d handles of full groups held across the core reset presented from cycle %0d", presented, cycle);
     audit();
   endtask
 
@@ -2320,7 +2386,7 @@ module corsica_pb_tb;
         test_stranded();
       end
       "bad_free": begin
-        cycle_limit = 5000;
+        cycle_limit = 10000;
         test_bad_free();
       end
       "reset_alone": begin
