@@ -76,5 +76,12 @@ set clock_gate_master ICGx1_ASAP7_75t_L
 # The tree's nets take no double-spacing rule. With it the router, after the
 # repair, dropped the rule from one net at a time on each congested pass and
 # had not finished after 15 minutes.
-set clock_tree_options {-sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none}
-set loop_gate_master ICGx2_ASAP7_75t_SL
+# Leaves of at most 16 registers within 30 um: four leaves of 22 to 25
+# registers spread over up to 98 um broke the clock slew limit at TT.
+set clock_tree_options {-sink_clustering_size 16 -sink_clustering_max_diameter 30 -apply_ndr none}
+# Three loop gates drove their heads' registers over the clock slew limit
+# at TT with ICGx2; the larger gate keeps them under it at the tree.
+set loop_gate_master ICGx5_ASAP7_75t_SL
+# The macro branch set to lead by 60 ps led by 92 ps at sign-off, which cut
+# the write data's path into the macro, so the tree aims at 30 ps.
+set macro_clock_lead 30.0
