@@ -287,7 +287,7 @@ In each bank the eight macros stand in one row along the edge away from the cent
 
 The bank's signal pins lie on its strip-facing edge, on the 130 um nearest its outer side, all on M3 tracks (2,138 signal pins, about 16.6 per um, 60% of the tracks). Each pin stands where its net runs in the band: the write data of a sub-bank toward its macro edges, and the four lanes' read data of one bit side by side, the read groups west of sub-bank 1. One AND-OR per bit then gathers the four sub-banks, and each macro output crosses the band once. The bank's clock pin is at the middle of the same edge, also on M3.
 
-The four banks stand in a 2x2 arrangement around a horizontal center strip 118 um high, with a plain channel of 9.990 um between the west and east columns, so the die is 2 x 207.990 + 9.990 = 425.970 um wide and 2 x 123.12 + 118 = 364.24 um high. A mirrored bank puts the pin at x from its west edge at D - x on the die, so the die's width D must be 18 nm more than a multiple of 36 nm for the pins of the east banks to land on the top's M3 tracks, and every bank's origin is a multiple of 36 nm. The strip holds the 86 um allocator with 16 um channel rows above and below it, sized below. The gap between the banks' pin zones is 425.970 - 2 x 130 = 166 um, which takes the 156 um allocator. ``u_bank0`` (northwest) is placed R0, ``u_bank1`` (northeast) MY, ``u_bank2`` (southwest) MX and ``u_bank3`` (southeast) R180, so that every bank faces the strip and no bank pin lies over the allocator.
+The four banks stand in a 2x2 arrangement around a horizontal center strip 118 um high, with a plain channel of 9.990 um between the west and east columns, so the die is 2 x 207.990 + 9.990 = 425.970 um wide and 2 x 123.12 + 118 = 364.24 um high. A mirrored bank puts the pin at x from its west edge at D - x on the die, so the die's width D must be 18 nm more than a multiple of 36 nm for the pins of the east banks to land on the top's M3 tracks, and every bank's origin is a multiple of 36 nm. The strip holds the 86 um allocator with 16 um channel rows above and below it, sized below. The allocator's origin is rounded down to a whole number of the top's 48 nm M4 and M5 track pitches (134.976, 139.104 um), so that its edge pins, which lie on its own tracks, lie on the top's too: from the centered origin, 9 nm off in x and 4 nm in y, the detailed router found no access to 194 of its pins (runs, top-route). The gap between the banks' pin zones is 425.970 - 2 x 130 = 166 um, which takes the 156 um allocator. ``u_bank0`` (northwest) is placed R0, ``u_bank1`` (northeast) MY, ``u_bank2`` (southwest) MX and ``u_bank3`` (southeast) R180, so that every bank faces the strip and no bank pin lies over the allocator.
 
 The strip carries the data from west to east. The west end holds the ingress lane registers, FIFOs and handle registers. The allocator sits at the center, between the banks' pin zones. The egress holding buffers and the arbiter sit against its west side, beside the ingress lane control. The east end holds the read combine, the output registers and the register block. The read data of the two west banks is combined in the strip at their pins before it goes east, and likewise for the east banks, which leaves about 2,300 nets across the allocator's span. The top carries them on M6 over the allocator, in the channel rows beside it and on M6 over the banks, with repeaters in the strip. The read combine keeps each pair's word as a net of its own, since synthesis otherwise merges the four banks' bits into one gate beside the output registers.
 
@@ -362,7 +362,7 @@ These budgets must hold in all four bank placements, because the bank has one ab
 Power grid and IR drop
 ----------------------
 
-The partitions carry M1 rails and M5 straps, with their supply pins on the M5 straps. The top carries M8 and M9 straps, which join each partition's M5 pins through via stacks, and its own standard cells through stacked vias to the rails. The block is fed from the chip's grid above it, modelled as feed points on the M9 straps: each rail on a 50 um grid, the VDD and VSS grids offset by 25 um, each point spread over the straps under a 16 um pad.
+The partitions carry M1 rails and M5 straps, with their supply pins on the M5 straps. The top carries M8 and M9 straps, which join each partition's M5 pins through via stacks, and its own standard cells through stacked vias to the rails. The top's own M5 strap pairs in the strip and the channel stand on a 5.4 um pitch from 4.8 um in from the west edge, which keeps their via stacks clear of the west edge's M4 and M6 pins and out of each partition's 1 um edge margin, and the channel's south pins take only slots at least 0.1 um clear of a pair. The block is fed from the chip's grid above it, modelled as feed points on the M9 straps: each rail on a 50 um grid, the VDD and VSS grids offset by 25 um, each point spread over the straps under a 16 um pad.
 
 The static IR limit of 3% per rail is shared as 2% for the top and 1% for each partition, because the drops add along the path from the bump to a partition's cells. For IR analysis each ``fakeram_256x128`` draws 4 mW and each ``fakeregfile_128x64`` 2 mW (estimates), which gives 136 mW of macro power and about 1.1 W/mm2 over the die.
 

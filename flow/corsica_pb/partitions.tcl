@@ -48,8 +48,26 @@ set allocators [instances_of corsica_alloc]
 if {[llength $allocators] != 1} {
   error "expected one instance of corsica_alloc, found [llength $allocators]"
 }
-set alloc_x [expr {($die_width - $alloc_width) / 2}]
-set alloc_y [expr {$bank_height + $channel_row_height}]
+# Its edge pins lie on its own M4 and M5 tracks, which continue the top's
+# only where its origin is a whole number of track pitches from the top's
+# first track: from the centered origin, 4 nm off in y and 9 nm in x, the
+# detailed router found no access to 194 of its pins (DRT-0418) and left
+# 194 shorts and spacing violations at its edges.
+proc track_step {layer_name direction} {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  if {$direction eq "y"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  return $step
+}
+proc snap_down {value step} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double(int(round($value * $units)) / $step * $step) / $units}]
+}
+set alloc_x [snap_down [expr {($die_width - $alloc_width) / 2}] [track_step M5 x]]
+set alloc_y [snap_down [expr {$bank_height + $channel_row_height}] [track_step M4 y]]
 place_partition [lindex $allocators 0] $alloc_x $alloc_y R0
 
 # A rectangle of a master in the die's coordinates, for a placed instance.

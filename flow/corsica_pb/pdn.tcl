@@ -5,10 +5,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and straps of the top's own cells
 # The M5 straps stay inside the strip and the channel and reach M8 by stacks.
+# The first pair stands 4.8 um in from the west edge: at 0.3 um the stacks'
+# M4 and M6 pads lay within spacing of the west edge's pins, and the router
+# left 109 shorts and spacing violations there. At this offset no pair falls
+# in a partition's 1 um edge margin either (partitions.tcl). The channel's
+# south pins keep clear of the pairs (pins.tcl).
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 

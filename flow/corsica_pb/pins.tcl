@@ -148,8 +148,28 @@ set channel_center [expr {$bank_width + $channel_width / 2}]
 set clock_slot [lindex [track_slots $south_layer [expr {$channel_center - 0.032}] [expr {$channel_center + 0.032}] 1] 0]
 place_edge south clk [list $clock_slot]
 set channel_pins [concat rst_n scan_en [port_bits scan_in*] [port_bits scan_out*]]
-set channel_slots [track_slots $channel_layer [expr {$bank_width + $partition_halo}] \
-  [expr {$bank_width + $channel_width - $partition_halo}] 3]
+# The M5 strap pairs run down to the south edge through the channel, so
+# the pins there take only the slots at least 0.1 um clear of a pair.
+proc clear_of_straps {slots} {
+  global m5_strap_width m5_strap_spacing m5_strap_pitch m5_strap_offset
+  set pair_width [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+  set clearance 0.1
+  set kept {}
+  foreach slot $slots {
+    set position [lindex $slot 1]
+    # pdngen centers the first strap of a pair on the offset
+    set phase [expr {fmod($position - $m5_strap_offset + $m5_strap_width / 2, $m5_strap_pitch)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $m5_strap_pitch}]
+    }
+    if {$phase > $pair_width + $clearance && $phase < $m5_strap_pitch - $clearance} {
+      lappend kept $slot
+    }
+  }
+  return $kept
+}
+set channel_slots [clear_of_straps [track_slots $channel_layer [expr {$bank_width + $partition_halo}] \
+  [expr {$bank_width + $channel_width - $partition_halo}] 3]]
 set first [expr {([llength $channel_slots] - [llength $channel_pins]) / 2}]
 if {$first < 0} {
   error "[llength $channel_slots] channel slots for [llength $channel_pins] pins"

@@ -35,6 +35,12 @@ set pin_pitch_tracks 4
 
 # power grid
 set supply_pin_layer M5
+# the top's M5 strap pairs, VDD then VSS (pdn.tcl); the channel's south pins
+# keep clear of them (pins.tcl)
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 4.8
 set strap_width 1.6
 set m8_pitch 25.0
 set m9_pitch 10.0
