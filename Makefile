@@ -173,7 +173,7 @@ runs-pictures: build/corsica_pb/3_place.png build/corsica_pb/3_congestion.png \
 # of every level in full and the project's own checks. Every step runs even
 # when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
-signoff: build/corsica_bank/6_final.gds build/corsica_alloc/6_final.gds build/corsica_pb/6_final.gds
+signoff: build/corsica_bank/6_final.gds build/corsica_alloc/6_final.gds build/corsica_pb/6_final.gds top-final-views
 	failed=0; \
 	for level in corsica_bank corsica_alloc corsica_pb; do \
 	  signoff run signoff/$$level.toml || failed=1; \

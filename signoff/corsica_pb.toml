@@ -55,13 +55,13 @@ reason = "board resets, asynchronous at the pins, each behind a two-stage synchr
 name = "corsica_bank"
 lef = "build/corsica_pb/abstracts/corsica_bank.lef"
 gds = "build/corsica_bank/6_final.gds"
-lib = { slow = "build/corsica_pb/abstracts/corsica_bank_SS.lib", typical = "build/corsica_pb/abstracts/corsica_bank_TT.lib", fast = "build/corsica_pb/abstracts/corsica_bank_FF.lib" }
+lib = { slow = "build/corsica_pb/abstracts/final/corsica_bank_SS.lib", typical = "build/corsica_pb/abstracts/final/corsica_bank_TT.lib", fast = "build/corsica_pb/abstracts/final/corsica_bank_FF.lib" }
 
 [[macro]]
 name = "corsica_alloc"
 lef = "build/corsica_pb/abstracts/corsica_alloc.lef"
 gds = "build/corsica_alloc/6_final.gds"
-lib = { slow = "build/corsica_pb/abstracts/corsica_alloc_SS.lib", typical = "build/corsica_pb/abstracts/corsica_alloc_TT.lib", fast = "build/corsica_pb/abstracts/corsica_alloc_FF.lib" }
+lib = { slow = "build/corsica_pb/abstracts/final/corsica_alloc_SS.lib", typical = "build/corsica_pb/abstracts/final/corsica_alloc_TT.lib", fast = "build/corsica_pb/abstracts/final/corsica_alloc_FF.lib" }
 
 [[timing.port]]
 name = ["axi_clk_phase"]

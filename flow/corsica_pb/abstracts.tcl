@@ -23,10 +23,13 @@ foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
 }
 # The placed database gives ideal-clock views for the top's placement, a
-# database with its clock tree the views for the top's tree and later stages.
+# database with its clock tree the views for the top's tree and later stages,
+# and the final database, on its extracted parasitics, the views that the
+# top's sign-off reads.
 set stage $::env(ABSTRACT_STAGE)
 read_db $build_dir/$stage.odb
 set built [expr {$stage ne "3_place"}]
+set final [expr {$stage eq "6_final"}]
 if {$built} {
   set ::clock_tree_built 1
 }
@@ -40,11 +43,17 @@ read_sdc constraints/$level.sdc
 rename set_driving_cell {}
 rename driving_cell_off set_driving_cell
 
-source $rc_script
-estimate_parasitics -placement
+if {$final} {
+  read_spef $build_dir/6_final.spef
+} else {
+  source $rc_script
+  estimate_parasitics -placement
+}
 
 set views build/corsica_pb/abstracts
-if {$built} {
+if {$final} {
+  set views $views/final
+} elseif {$built} {
   set views $views/built
 }
 file mkdir $views

@@ -40,6 +40,19 @@ $(TOP_BUILD)/abstracts/built/%_clock.tcl: build/%/$(PARTITION_STAGE).odb constra
 	LEVEL=$* ABSTRACT_STAGE=$(PARTITION_STAGE) ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
 	LEVEL=$* ABSTRACT_STAGE=$(PARTITION_STAGE) ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
 
+# The top's sign-off reads views of the partitions' final databases, on their
+# extracted parasitics, one corner a session.
+TOP_FINAL_VIEWS = $(foreach p,$(TOP_PARTITIONS),$(TOP_BUILD)/abstracts/final/$(p)_clock.tcl)
+.PHONY: top-final-views
+top-final-views: $(TOP_FINAL_VIEWS)
+
+$(TOP_BUILD)/abstracts/final/%_clock.tcl: build/%/6_final.odb constraints/%.sdc $(TOP_FLOW)/abstracts.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	LEVEL=$* ABSTRACT_STAGE=6_final ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_SS.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=6_final ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=6_final ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
+
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BUILT_VIEWS)
 	$(call run_openroad,corsica_pb,$(@D)/4_cts,$(TOP_FLOW)/cts.tcl)
 
