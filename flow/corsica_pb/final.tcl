@@ -19,6 +19,61 @@ while {[set antenna_nets [check_antennas -report_file $build_dir/6_final_antenna
 }
 puts "final $design: $antenna_nets antenna nets after $antenna_rounds repair rounds"
 
+# rows on the die's south edge
+# The column channel's first row has its VSS rail on the die's edge, where
+# pdngen drops every via that would reach past the die (PDN-0195), so that
+# rail joins no strap: sign-off's grid check found its 53 fillers and two
+# edge cells cut off VSS. Such a row holds only its edge cells at this stage,
+# and goes with them and its rails there; a logic cell in it stops the
+# stage.
+set die_bottom [[$block getDieArea] yMin]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] != $die_bottom} {
+    continue
+  }
+  set edge_cells {}
+  foreach inst [$block getInsts] {
+    set location [$inst getLocation]
+    if {[lindex $location 1] != $die_bottom || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set x [lindex $location 0]
+    if {$x < [$box xMin] || $x >= [$box xMax]} {
+      continue
+    }
+    if {![string match PHY_EDGE_ROW_* [$inst getName]]} {
+      error "final: [$inst getName] stands in the row [$row getName] on the die's edge, whose VSS rail is not fed"
+    }
+    lappend edge_cells $inst
+  }
+  foreach inst $edge_cells {
+    odb::dbInst_destroy $inst
+  }
+  # The row's rails on the edge go too, since they join nothing.
+  set margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  set rails 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] > 2} {
+          continue
+        }
+        if {[$shape yMin] < $die_bottom && [$shape yMax] < $die_bottom + [$box dy] / 2 &&
+            [$shape xMin] >= [$box xMin] - $margin && [$shape xMax] <= [$box xMax] + $margin} {
+          odb::dbSBox_destroy $shape
+          incr rails
+        }
+      }
+    }
+  }
+  puts "final $design: row [$row getName] on the die's south edge removed with [llength $edge_cells] edge cells and $rails rail shapes"
+  odb::dbRow_destroy $row
+}
+
 # fill
 filler_placement $fill_cells
 check_placement -verbose
