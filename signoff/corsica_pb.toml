@@ -51,6 +51,11 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "board resets, asynchronous at the pins, each behind a two-stage synchronizer"
 
+[[crossing]]
+scheme = "static"
+from = ["u_alloc.write_subbank"]
+reason = "the low two bits of each lane's sub-bank number are the lane's own number (lane l writes only sub-banks s with s mod 4 = l), tied to constants inside the allocator, so its timing view gives those eight bits no arc from clk"
+
 [[macro]]
 name = "corsica_bank"
 lef = "build/corsica_pb/abstracts/corsica_bank.lef"
