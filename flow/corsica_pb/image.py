@@ -31,7 +31,7 @@ scale = round(1 / layout.dbu / 1000)
 
 # The picture is drawn from a flat copy: partitions, top cells, registers
 # and the top's pins. Via stacks of the supply grid are instances too, and
-# taps say nothing.
+# taps and fillers say nothing.
 picture = pya.Layout()
 picture.dbu = layout.dbu
 canvas = picture.create_cell("corsica_pb")
@@ -44,7 +44,7 @@ for instance in top.each_inst():
         canvas.shapes(layers["partition"]).insert(box)
         label = placed.get((box.left // scale, box.bottom // scale), name)
         canvas.shapes(layers["label"]).insert(pya.Text(label, pya.Trans(box.center())))
-    elif "_ASAP7_" in name and not name.startswith("TAPCELL"):
+    elif "_ASAP7_" in name and not name.startswith(("TAPCELL", "FILLER", "DECAP")):
         registers = name.startswith(("SDF", "DFF", "ICG"))
         canvas.shapes(layers["register" if registers else "cell"]).insert(box)
 # congestion map: overflowing global-route cells by their overflow, in

@@ -82,6 +82,10 @@ $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/image.py
 	IMAGE_DEF=$(TOP_BUILD)/3_place.def IMAGE_FILE=$@ IMAGE_LEFS="$(TOP_IMAGE_LEFS)" \
 	  klayout -zz -r $(TOP_FLOW)/image.py
 
+$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/image.py
+	IMAGE_DEF=$(TOP_BUILD)/6_final.def IMAGE_FILE=$@ IMAGE_LEFS="$(TOP_IMAGE_LEFS)" \
+	  klayout -zz -r $(TOP_FLOW)/image.py
+
 $(TOP_BUILD)/3_congestion.png: $(TOP_BUILD)/3_congestion.rpt $(TOP_FLOW)/image.py
 	IMAGE_DEF=$(TOP_BUILD)/3_place.def IMAGE_FILE=$@ IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_CONGESTION=$< \
 	  klayout -zz -r $(TOP_FLOW)/image.py
