@@ -156,7 +156,7 @@ ci-signoff:
 ci-early: build/corsica_bank/3_1_global_place.odb build/corsica_alloc/1_synth.v build/corsica_pb/1_synth.v top-abstracts
 	signoff run signoff/corsica_bank.toml --early build/corsica_bank/3_1_global_place.odb --out build/ci/early_bank
 	signoff run signoff/corsica_alloc.toml --early build/corsica_alloc/1_synth.v --out build/ci/early_alloc
-	signoff run signoff/corsica_pb.toml --early build/corsica_pb/1_synth.v --out build/ci/early_pb
+	signoff run signoff/corsica_pb.toml --early build/corsica_pb/1_synth.v -D views=build/corsica_pb/abstracts --out build/ci/early_pb
 
 ci: model-tests ci-signoff ci-flow check-floorplan-fails ci-early subbanks3 reset-x
 
