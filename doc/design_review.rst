@@ -51,12 +51,12 @@ The plan was reviewed against the statement of work by working concrete cases th
      - major
      - With the read combine at the east end, about 3,360 nets cross the die center against 1,248 tracks beside the allocator.
      - The west banks' read data is combined at their pins in the strip, leaving about 2,300 nets, routed on M6 over the allocator and the banks.
-     - Top global route with no overflow, congestion map in runs/. Fails so far: 1,026,268 overflow after three passes on planned abstracts, over the allocator on M6 and at the east end (runs, top-first-placement). On the real partitions' clock-tree views, the first pass overflows by 611,470, over the allocator on M6, in the channel rows beside it and along the banks' facing edges, with the outer parts of the banks nearly unused (commit d66b7b8, runs, top-global-route-probe). Synthesis had merged the four banks' read data into one gate at the east end, so 3,292 nets still crossed the center. With the pair words kept, 2,266 cross, and ten rounds of rip-up leave an overflow of 1,141 (18,895 before), fifty rounds 121 with detours that cost up to 1 ns. About 1,890 west-east tracks lie beside the allocator, so the channel rows grew to 16 um each (commit 3210752, runs, top-read-combine). With them the top's global route ends without overflow after eleven rounds (commit 3f75918, runs, top-read-combine). Passing at the global route; detailed route not yet finished.
+     - Top global route with no overflow, congestion map in runs/. Fails so far: 1,026,268 overflow after three passes on planned abstracts, over the allocator on M6 and at the east end (runs, top-first-placement). On the real partitions' clock-tree views, the first pass overflows by 611,470, over the allocator on M6, in the channel rows beside it and along the banks' facing edges, with the outer parts of the banks nearly unused (commit d66b7b8, runs, top-global-route-probe). Synthesis had merged the four banks' read data into one gate at the east end, so 3,292 nets still crossed the center. With the pair words kept, 2,266 cross, and ten rounds of rip-up leave an overflow of 1,141 (18,895 before), fifty rounds 121 with detours that cost up to 1 ns. About 1,890 west-east tracks lie beside the allocator, so the channel rows grew to 16 um each (commit 3210752, runs, top-read-combine). With them the top's global route ends without overflow after eleven rounds (commit 3f75918, runs, top-read-combine). With the allocator's origin on the top's tracks the global route ends without overflow after 15 rounds and the detailed route with no violation (commit 832be97, runs, top-route). Passes; the congestion map in runs/ is still that of top-read-combine's ten-round route.
    * - DR-9
      - major
      - With the egress head registers at the east edge, the read set reached the allocator at 372 ps against 300 ps.
      - The egress holding buffers and the arbiter sit against the allocator's east side, with budgets of 300 ps (read set in), 530 ps (``available`` out) and 500 ps (``request`` in).
-     - Placed timing of the top at the slow corner and the flat timing script. The allocator alone placed at -23.6 ps with the read set entering on its east edge, which led to AR-2. Top placed at -2.3 ps with the loop's ports inside their budgets (commit df5a1fd, runs, top-placement-closed). Flat timing not yet run.
+     - Placed timing of the top at the slow corner and the flat timing script. The allocator alone placed at -23.6 ps with the read set entering on its east edge, which led to AR-2. Top placed at -2.3 ps with the loop's ports inside their budgets (commit df5a1fd, runs, top-placement-closed). Flat timing on the routed levels' sign-off views misses the allocator's port budgets by 217.1 ps at worst, on the output ``write_subbank[14]`` (commit 19f6133, runs, top-route); the loop ports' own margins were not read out of it.
    * - DR-10
      - major
      - Lane ``i`` owning index ``i`` in every bank leaves lane 3 without a sub-bank at three sub-banks per bank.

@@ -1,5 +1,5 @@
 alloc-tree: the allocator's tree settings taken into the flow and run to sign-off
-================================================================================
+=================================================================================
 
 The three settings that alloc-closure had judged only at the tree went into ``flow/corsica_alloc/settings.tcl`` at commit 0785998: leaves of at most 16 registers within 30 um, ``ICGx5_ASAP7_75t_SL`` loop gates, and a macro lead of 30 ps. The allocator was then built from synthesis to GDS with ``make alloc-final`` at 4 threads (the netlist is the same as before; every stage reran because the settings file is an input of each) and signed off in full with ``signoff run signoff/corsica_alloc.toml --record``.
 

@@ -251,6 +251,28 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - not run
      - not measured
 
+   * - alloc-tree
+     - 0785998
+     - ``corsica_alloc``
+     - GDS, sign-off (FAIL on two new items)
+     - -13.9 (CTS), -104.7 (GRT), -132.8 (routed), -134.8 (ECO), -127.0 (sign-off)
+     - -8,270 (GRT), -1,587 (ECO)
+     - +7.7 (CTS, FF), -32.6 (GRT, FF), +9.2 (ECO, FF), +7.8 (sign-off)
+     - 0
+     - 0 (router); 1 corner spacing at sign-off
+     - 7,500.5 (sign-off)
+
+   * - top-route
+     - 832be97 (floorplan), 19f6133 (final)
+     - ``corsica_pb``
+     - GDS, sign-off
+     - +0.3 (placed), -42.3 (CTS), -27.1 (GRT), -118.9 (routed), -106.6 (ECO), -113.6 (sign-off)
+     - -3,581 (CTS), -140 (GRT), -11,961 (routed), -5,638 (ECO), -6,256 (sign-off)
+     - +10.0 (CTS, FF), -58.0 (GRT, FF), -42.8 (routed, FF), -17.7 (ECO, FF), -24.0 (sign-off, FF)
+     - 0
+     - 0 (router, ECO); at sign-off 755 DRC markers in 319 of 1,591 windows and 2 LVS shorts
+     - 4,075.2 (sign-off)
+
 Records of the runs that decided something:
 
 * ``first-synthesis.rst``: cell counts of the first synthesis and the value of ``SUBBANKS``
@@ -271,5 +293,7 @@ Records of the runs that decided something:
 * ``top-global-route.rst``: the router's reading of the abstracts' M5 as a blockage of M6, and the top's global route without its timing-driven mode and non-default rules
 * ``alloc-closure.rst``: the causes of the allocator's four sign-off misses, and trials up to the tree and the global route that did not close them
 * ``top-read-combine.rst``: the west banks' read data combined before it crosses the die, the top's global route on it, and the strip's shortfall of west-east tracks
+* ``alloc-tree.rst``: the allocator's tree settings in the flow, its second full route and sign-off, and its final views' later clock
+* ``top-route.rst``: the allocator's origin on the top's tracks, the straps off the west pins, the top's first detailed route, ECO, GDS and sign-off
 
-The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
+The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the top's final database of top-route, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
