@@ -36,7 +36,7 @@ The plan was reviewed against the statement of work by working concrete cases th
      - critical
      - Macro power alone is 1.11 W/mm2. With one feed point per bump on a 50 um grid the drop reaches 3.8%.
      - Each rail is fed on a 50 um grid, offset by 25 um, each point spread over the M9 straps under a 16 um pad.
-     - ``signoff`` ir at every level and the script that adds the top's and a partition's drop. Not yet run.
+     - ``signoff`` ir at every level and the script that adds the top's and a partition's drop. Fails: with the feed points under the bumps the top drops 6.90% on VDD and 5.26% on VSS, and with the allocator's 0.44% the sum is 7.34% against 3% (commit 35a2d47, runs, top-route). The partitions alone pass (bank 0.14%, allocator 0.44%).
    * - DR-6
      - major
      - A ready register loaded high in the cycle before the synchronized reset asserts stays high in the first reset cycle, so a transfer is accepted and lost.

@@ -89,7 +89,7 @@ What each miss comes from, as far as it was read:
 * Clocks: the east end's register tree (``u_read_combine.read_valid_q[0]`` at 639.6 ps against a mean of 505.2 ps) and one leaf of the egress lanes at 274 ps of clock slew at TT.
 * M6.W.2: the M6 pads of the M5-to-M8 via stacks under the 1.6 um M8 straps stand 1.6 um tall, against M6's 640 nm maximum width (markers 5.4 um apart, the M5 strap pitch).
 * Shorts: the top's partition blockages stop 1 um inside each outline, so that pins stay reachable, and the placed abstracts show no wires there; the router used that margin over the partitions' own wires. ``net11762`` runs 66 um on M2 at y = 139.545 um, 0.44 um inside the allocator's south edge, and the south-edge register bus nets run along u_bank3's edge.
-* IR: the first run fed each rail over its 14 or 15 M8 pin shapes at the die's edge, which is not the specification's feed model. scripts/power_sources.py now writes feed points on the M9 straps under 16 um pads on the 50 um bump grids (448 points on 56 bumps a rail) into the configuration; the figure with them is below.
+* IR: the first run fed each rail over its 14 or 15 M8 pin shapes at the die's edge, which is not the specification's feed model. scripts/power_sources.py now writes feed points on the M9 straps under 16 um pads on the 50 um bump grids (448 points on 56 bumps a rail) into the configuration; with them a run of power and ir alone (``--only power,ir``, its own output folder) read 6.90% on VDD at u_bank1 (322.0, 302.7) um and 5.26% on VSS at u_bank2 (103.8, 61.6) um, against 2%, and ``scripts/targets/ir_drop.py`` adds the allocator's 0.44% to 7.34% (FAIL). Where along the path from the M8 straps into the banks' M5 pins the drop arises was not read.
 * Levels: the allocator's own run failed (alloc-tree).
 * Crossings: synthesis merged the 14 first stages of ``rst_n``'s synchronizer copies into one flop, since ``first_q`` has no keep while ``second_q`` has; listed in signoff/pending, and the keep is the next RTL change.
 
@@ -118,6 +118,7 @@ On the final databases and the sign-off runs' netlists and SPEF (``make flat-tim
     TARGET u_bank1.port_budget_margin_ps -368.88 0.00 FAIL
     TARGET u_bank2.port_budget_margin_ps -173.20 0.00 FAIL
     TARGET u_bank3.port_budget_margin_ps -439.12 0.00 FAIL
+    TARGET ir_drop_top_and_partition_pct 7.34 3.00 FAIL
 
 Flat timing reads 961 drivers without parasitics at each corner (unread AXI inputs and others), gives -497.7 ps of setup at SS (TNS -77,184 ps) and -8.7 ps of hold at FF, and every hold path between neighbouring partitions (allocator to each bank) is at least 166.7 ps positive. The tap spread is the tree stage's estimate; on the routed clock pins flat timing gives 229.4 to 251.7 ps for the banks and 240.3 ps for the allocator at SS. The worst port budgets are ``write_data[174]`` of u_bank3 and u_bank1 (the net above), the allocator's ``write_subbank[14]`` output and the banks' ``scan_in[0]`` in func mode. The scan shift simulation (``make scan-shift``) passed on the final netlists of all three levels: 2, 8 and 20 chains.
 
