@@ -9,8 +9,10 @@ module corsica_sync #(
   // Each copy is a two-stage synchronizer of its own, one for each group of
   // loads, so that no load waits behind the whole fan-out. Where the input
   // changes close to an edge, two copies can take it one edge apart.
+  // Both stages are kept: without it synthesis merged the copies' equal
+  // first stages into one flop that fed every second stage.
   for (genvar i = 0; i < COPIES; i++) begin : gen_copy
-    logic first_q;
+    (* keep *) logic first_q;
     (* keep *) logic second_q;
 
     always_ff @(posedge clk) begin
