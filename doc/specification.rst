@@ -264,7 +264,7 @@ The script prints one ``SCAN_SHIFT PASS`` or ``SCAN_SHIFT FAIL`` line a level. `
 Floorplan
 ---------
 
-The outlines below follow from the first placement, at a utilization of about 55% for the bank and 56% for the allocator. The allocator's cell area came to 5,700 um2 at synthesis, so it needs about 13,400 um2, which does not fit the 140 x 64 um of the first plan. The outlines are fixed at RTL freeze from the measured cell area. RTL freeze is not declared yet. The first full pass (runs top-route and alloc-tree) calls for one more RTL change, a keep on the first stage of each reset synchronizer copy, since synthesis merged the 14 first stages of the core reset's synchronizer into one flop (sign-off's crossing check, reset/rst_n). From the final databases' cell areas, the outlines at freeze would be 207.990 x 113.26 um for the bank (55%) and 156 x 103 um for the allocator (56%), and with 16 um channel rows a strip of 135 um and a die of about 425.970 x 361.5 um; they are not applied.
+The outlines below follow from the first placement, at a utilization of about 55% for the bank and 56% for the allocator. The allocator's cell area came to 5,700 um2 at synthesis, so it needs about 13,400 um2, which does not fit the 140 x 64 um of the first plan. The outlines are fixed at RTL freeze from the measured cell area. RTL freeze is not declared yet. The first full pass (runs top-route and alloc-tree) called for one more RTL change, a keep on the first stage of each reset synchronizer copy, since synthesis merged the 14 first stages of the core reset's synchronizer into one flop (sign-off's crossing check, reset/rst_n); it is made (commit 0782cb7), and no layout has been built from it yet. From the final databases' cell areas, the outlines at freeze would be 207.990 x 113.26 um for the bank (55%) and 156 x 103 um for the allocator (56%), and with 16 um channel rows a strip of 135 um and a die of about 425.970 x 361.5 um; they are not applied.
 
 .. list-table::
    :header-rows: 1

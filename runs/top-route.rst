@@ -91,7 +91,7 @@ What each miss comes from, as far as it was read:
 * Shorts: the top's partition blockages stop 1 um inside each outline, so that pins stay reachable, and the placed abstracts show no wires there; the router used that margin over the partitions' own wires. ``net11762`` runs 66 um on M2 at y = 139.545 um, 0.44 um inside the allocator's south edge, and the south-edge register bus nets run along u_bank3's edge.
 * IR: the first run fed each rail over its 14 or 15 M8 pin shapes at the die's edge, which is not the specification's feed model. scripts/power_sources.py now writes feed points on the M9 straps under 16 um pads on the 50 um bump grids (448 points on 56 bumps a rail) into the configuration; with them a run of power and ir alone (``--only power,ir``, its own output folder) read 6.90% on VDD at u_bank1 (322.0, 302.7) um and 5.26% on VSS at u_bank2 (103.8, 61.6) um, against 2%, and ``scripts/targets/ir_drop.py`` adds the allocator's 0.44% to 7.34% (FAIL). Where along the path from the M8 straps into the banks' M5 pins the drop arises was not read.
 * Levels: the allocator's own run failed (alloc-tree).
-* Crossings: synthesis merged the 14 first stages of ``rst_n``'s synchronizer copies into one flop, since ``first_q`` has no keep while ``second_q`` has; listed in signoff/pending, and the keep is the next RTL change.
+* Crossings: synthesis merged the 14 first stages of ``rst_n``'s synchronizer copies into one flop, since ``first_q`` has no keep while ``second_q`` has; listed in signoff/pending; the keep is made in commit 0782cb7, after this run.
 
 Project checks
 --------------
@@ -125,7 +125,7 @@ Flat timing reads 961 drivers without parasitics at each corner (unread AXI inpu
 What the next pass needs
 ------------------------
 
-* RTL: the keep on the synchronizer's first stage.
+* RTL: the keep on the synchronizer's first stage, made in commit 0782cb7 (the top's synthesis then has 14 first stages; design, bench and coverage pass).
 * Floorplan and grid: the channel's first row left out, M8 straps that leave M6 pads within its maximum width, partition blockages that reach the outline except at the pins (or abstracts of the routed partitions).
 * Timing: transition limits on the partitions' pins in the top's flow, so that repair buffers the nets into them; the slot muxes of the east banks' write data nearer the strip's middle; port buffers at the top; the top's tree balanced to the partitions' final views.
 * The allocator's misses of alloc-tree.
