@@ -87,7 +87,7 @@ What each miss comes from, as far as it was read:
 * Hold: three input paths of ``ingress_valid[0]``, which the ECO stage's hold repair left (RSZ-0064).
 * Port buffers: the top's flow buffers none of its ports; the partitions' placement stages do.
 * Clocks: the east end's register tree (``u_read_combine.read_valid_q[0]`` at 639.6 ps against a mean of 505.2 ps) and one leaf of the egress lanes at 274 ps of clock slew at TT.
-* M6.W.2: the M6 pads of the M5-to-M8 via stacks under the 1.6 um M8 straps stand 1.6 um tall, against M6's 640 nm maximum width (markers 5.4 um apart, the M5 strap pitch).
+* M6.W.2: the M6 pads of the M5-to-M8 via stacks under the 1.6 um M8 straps stand 1.6 um tall, against M6's 640 nm maximum width (markers 5.4 um apart, the M5 strap pitch). The floorplan database holds 3,727 such pads, 0.054 x 1.574 um each; the deck's 754 markers come from the fifth of the windows that it ran on.
 * Shorts: the top's partition blockages stop 1 um inside each outline, so that pins stay reachable, and the placed abstracts show no wires there; the router used that margin over the partitions' own wires. ``net11762`` runs 66 um on M2 at y = 139.545 um, 0.44 um inside the allocator's south edge, and the south-edge register bus nets run along u_bank3's edge.
 * IR: the first run fed each rail over its 14 or 15 M8 pin shapes at the die's edge, which is not the specification's feed model. scripts/power_sources.py now writes feed points on the M9 straps under 16 um pads on the 50 um bump grids (448 points on 56 bumps a rail) into the configuration; with them a run of power and ir alone (``--only power,ir``, its own output folder) read 6.90% on VDD at u_bank1 (322.0, 302.7) um and 5.26% on VSS at u_bank2 (103.8, 61.6) um, against 2%, and ``scripts/targets/ir_drop.py`` adds the allocator's 0.44% to 7.34% (FAIL). Where along the path from the M8 straps into the banks' M5 pins the drop arises was not read.
 * Levels: the allocator's own run failed (alloc-tree).
