@@ -170,13 +170,25 @@ runs-pictures: build/corsica_pb/3_place.png build/corsica_pb/3_congestion.png \
 
 # sign-off of every level
 # Rebuilds each level to GDS, the partitions first, then runs the sign-off
-# of every level in full and the project's own checks. Every step runs even
-# when an earlier one fails, and the target fails if any did.
+# of every level in full and the project's own checks. A level's sign-off
+# starts once its GDS is written, so the partitions' runs go on while the
+# top routes, and the top's follows both, since it reads their verdicts.
+# Each run leaves its exit status in build/signoff/LEVEL.status. Every step
+# runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_LEVELS = corsica_bank corsica_alloc corsica_pb
+build/signoff/corsica_bank.status: build/corsica_bank/6_final.gds
+build/signoff/corsica_alloc.status: build/corsica_alloc/6_final.gds
+build/signoff/corsica_pb.status: build/corsica_pb/6_final.gds top-final-views \
+  build/signoff/corsica_bank.status build/signoff/corsica_alloc.status
+build/signoff/%.status: FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/$*.toml > build/signoff/$*.log 2>&1; echo $$? > $@; tail -3 build/signoff/$*.log
+
 .PHONY: signoff
-signoff: build/corsica_bank/6_final.gds build/corsica_alloc/6_final.gds build/corsica_pb/6_final.gds top-final-views
+signoff: $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).status)
 	failed=0; \
-	for level in corsica_bank corsica_alloc corsica_pb; do \
-	  signoff run signoff/$$level.toml || failed=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || failed=1; \
 	done; \
 	$(MAKE) targets || failed=1; \
 	$(MAKE) scan-shift || failed=1; \

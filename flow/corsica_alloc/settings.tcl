@@ -6,9 +6,9 @@ set clock_period 889
 
 # floorplan
 # At the measured synthesized area the plan's 140 x 64 um outline comes to
-# 89% utilization. The 56% target needs about 13,400 um2, which the strip
-# holds at 156 x 86 um once it is 100 um high.
-set die_area {0 0 156 86}
+# 89% utilization. The 56% target needs about 13,550 um2 of core, which the
+# strip holds at 156 x 90.18 um (326 rows inside the margins).
+set die_area {0 0 156 90.18}
 set core_margin 1.08
 set target_utilization 0.56
 set max_utilization 0.66

@@ -58,6 +58,22 @@ if {$final} {
 }
 file mkdir $views
 write_timing_model -library_name ${level}_$tag $views/${level}_$tag.lib
+
+# input slew limit
+# The written view has no transition limit on its inputs, so the top's
+# repair left a net into both east banks at 1,245 ps of slew. Each input
+# takes the 320 ps that the kit's cells allow at an output (the view's time
+# unit is 1 ps).
+set channel [open $views/${level}_$tag.lib]
+set liberty [read $channel]
+close $channel
+set inputs [regsub -all {(\n *)direction : input;} $liberty "&\\1max_transition : 320;" liberty]
+if {$inputs == 0} {
+  error "view of $level: no input pin to limit"
+}
+set channel [open $views/${level}_$tag.lib w]
+puts -nonewline $channel $liberty
+close $channel
 if {$corner eq "slow" && !$built} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   # The global router reads a block's obstruction on its highest layer as a

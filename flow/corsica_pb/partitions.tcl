@@ -88,19 +88,41 @@ proc placed_rect {inst x0 y0 x1 y1} {
 }
 
 # top routing over partitions
-# Only M6 and M7 cross a partition. The blockage stops short of the outline,
-# so the pins on the edge remain reachable through the abstract's own cutouts.
+# Only M6 and M7 cross a partition. On a side with signal pins the blockage
+# stops short of the outline, so the pins remain reachable through the
+# abstract's own cutouts. Every other side is blocked to the outline: the
+# placed abstracts leave the core margin open, where the partition's routes
+# later run, and top routes there shorted with them at LVS.
 set edge_margin 1.0
+proc pin_sides {inst} {
+  set box [$inst getBBox]
+  set sides {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] <= [$box xMin]} { lappend sides west }
+    if {[$pin xMax] >= [$box xMax]} { lappend sides east }
+    if {[$pin yMin] <= [$box yMin]} { lappend sides south }
+    if {[$pin yMax] >= [$box yMax]} { lappend sides north }
+  }
+  return [lsort -unique $sides]
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
   set margin [expr {round($edge_margin * [$block getDbUnitsPerMicron])}]
+  set sides [pin_sides $inst]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {"west" in $sides} { set x0 [expr {$x0 + $margin}] }
+  if {"south" in $sides} { set y0 [expr {$y0 + $margin}] }
+  if {"east" in $sides} { set x1 [expr {$x1 - $margin}] }
+  if {"north" in $sides} { set y1 [expr {$y1 - $margin}] }
   foreach layer_name $partition_layers {
-    odb::dbObstruction_create $block [[$db getTech] findLayer $layer_name] \
-      [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
-      [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer_name] $x0 $y0 $x1 $y1
   }
   # The abstract leaves its highest layer out (abstracts.tcl): that layer
   # is blocked here over the abstract's obstruction one layer below.
@@ -119,6 +141,6 @@ foreach inst [$block getInsts] {
   if {$moved == 0} {
     error "[$inst getName]: no $below_layer obstruction in its abstract"
   }
-  puts [format "%s %s at (%.3f, %.3f) %s" [$inst getName] [[$inst getMaster] getName] \
-    [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient]]
+  puts [format "%s %s at (%.3f, %.3f) %s, pins on %s" [$inst getName] [[$inst getMaster] getName] \
+    [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient] [join $sides ", "]]
 }

@@ -20,8 +20,9 @@ add_pdn_connect -grid top -layers {M2 M5}
 
 # top straps
 # M8 runs across the M6 tracks of the strip and the banks, and every crossing
-# with an M5 strap below takes a stack, so its pitch is kept coarse.
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {$m8_pitch / 2 - $strap_width}] \
+# with an M5 strap below takes a stack, whose pads take M6 and M7 tracks as
+# high as the strap is wide.
+add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -spacing [expr {$m8_pitch / 2 - $m8_strap_width}] \
   -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {$m9_pitch / 2 - $strap_width}] \
   -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]

@@ -23,6 +23,48 @@ estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $reach
 
+# port buffers
+# A port whose net still meets combinational logic after repair (the handle
+# outputs forced low in reset, for example) gets a buffer at its pin. Ports
+# that meet only registers, clock gates or repeaters stay as they are, since
+# a buffer there would only add to their budgets.
+set block [ord::get_db_block]
+set port_buffer_cell [lindex $min_buffer 0]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location $location \
+      -buffer_name port_buffer_$buffered
+  } else {
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports [$bterm getName]] -location $location \
+      -buffer_name port_buffer_$buffered
+  }
+  incr buffered
+}
+puts "port buffers: $buffered ports met logic"
+detailed_placement -max_displacement $reach
+
 # setup repair
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100

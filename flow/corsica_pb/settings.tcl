@@ -41,8 +41,13 @@ set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m5_strap_offset 4.8
+# An M8 strap sets the height of the M6 and M7 pads in each stack down to
+# M5, and M6 is at most 640 nm wide across its direction (M6.W.2): the
+# 1.6 um straps left 754 markers. At 0.6 um and a pitch of 9.6 um M8 keeps
+# about the same metal (6.25% against 6.4%).
+set m8_strap_width 0.6
+set m8_pitch 9.6
 set strap_width 1.6
-set m8_pitch 25.0
 set m9_pitch 10.0
 
 # placement

@@ -4,6 +4,10 @@ TOP_BUILD = build/corsica_pb
 TOP_COMMON = flow/common/settings.tcl flow/common/open.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/views.tcl
 TOP_ABSTRACTS = $(foreach p,$(TOP_PARTITIONS),$(TOP_BUILD)/abstracts/$(p).lef)
 
+# The top's stages run at their own thread count, beside the partitions'.
+TOP_THREADS ?= 8
+run_top = LEVEL=corsica_pb THREADS=$(TOP_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(1).log $(2)
+
 .PHONY: top-synth top-abstracts top-floorplan top-global-place top-place top-timing top-congestion top-image
 .PHONY: top-built-abstracts top-cts
 
@@ -54,25 +58,25 @@ $(TOP_BUILD)/abstracts/final/%_clock.tcl: build/%/6_final.odb constraints/%.sdc 
 	LEVEL=$* ABSTRACT_STAGE=6_final ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BUILT_VIEWS)
-	$(call run_openroad,corsica_pb,$(@D)/4_cts,$(TOP_FLOW)/cts.tcl)
+	$(call run_top,$(@D)/4_cts,$(TOP_FLOW)/cts.tcl)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v constraints/corsica_pb.sdc $(TOP_COMMON) \
   flow/common/scan_swap.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/partitions.tcl $(TOP_FLOW)/pins.tcl \
   $(TOP_FLOW)/pdn.tcl $(if $(PARTITION_LEFS),,$(TOP_ABSTRACTS))
-	$(call run_openroad,corsica_pb,$(@D)/2_floorplan,$(TOP_FLOW)/floorplan.tcl)
+	$(call run_top,$(@D)/2_floorplan,$(TOP_FLOW)/floorplan.tcl)
 
 $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/regions.tcl \
   $(TOP_FLOW)/scan_stitch.tcl
-	$(call run_openroad,corsica_pb,$(@D)/3_1_global_place,$(TOP_FLOW)/global_place.tcl)
+	$(call run_top,$(@D)/3_1_global_place,$(TOP_FLOW)/global_place.tcl)
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_1_global_place.odb $(TOP_FLOW)/place.tcl
-	$(call run_openroad,corsica_pb,$(@D)/3_place,$(TOP_FLOW)/place.tcl)
+	$(call run_top,$(@D)/3_place,$(TOP_FLOW)/place.tcl)
 
 $(TOP_BUILD)/3_place_loop.rpt: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/timing.tcl
-	$(call run_openroad,corsica_pb,$(@D)/3_place_timing,$(TOP_FLOW)/timing.tcl)
+	$(call run_top,$(@D)/3_place_timing,$(TOP_FLOW)/timing.tcl)
 
 $(TOP_BUILD)/3_congestion.rpt: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/congestion.tcl
-	$(call run_openroad,corsica_pb,$(@D)/3_congestion,$(TOP_FLOW)/congestion.tcl)
+	$(call run_top,$(@D)/3_congestion,$(TOP_FLOW)/congestion.tcl)
 
 TOP_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 TOP_IMAGE_LEFS = $(TOP_LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(TOP_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
@@ -94,21 +98,21 @@ $(TOP_BUILD)/3_congestion.png: $(TOP_BUILD)/3_congestion.rpt $(TOP_FLOW)/image.p
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/global_route.tcl
-	$(call run_openroad,corsica_pb,$(@D)/5_1_grt,$(TOP_FLOW)/global_route.tcl)
+	$(call run_top,$(@D)/5_1_grt,$(TOP_FLOW)/global_route.tcl)
 
 .PHONY: top-route top-final
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-final: $(TOP_BUILD)/6_final.gds
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/detail_route.tcl
-	$(call run_openroad,corsica_pb,$(@D)/5_2_route,$(TOP_FLOW)/detail_route.tcl)
+	$(call run_top,$(@D)/5_2_route,$(TOP_FLOW)/detail_route.tcl)
 
 # The last violations are repaired on the extracted routed database.
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl
-	$(call run_openroad,corsica_pb,$(@D)/5_3_eco,flow/common/eco.tcl)
+	$(call run_top,$(@D)/5_3_eco,flow/common/eco.tcl)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/final.tcl
-	$(call run_openroad,corsica_pb,$(@D)/6_final,$(TOP_FLOW)/final.tcl)
+	$(call run_top,$(@D)/6_final,$(TOP_FLOW)/final.tcl)
 
 # The top's stream merges the partitions' final layouts.
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/stream_gds.sh \
