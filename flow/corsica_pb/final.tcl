@@ -23,9 +23,44 @@ puts "final $design: $antenna_nets antenna nets after $antenna_rounds repair rou
 # The column channel's first row has its VSS rail on the die's edge, where
 # pdngen drops every via that would reach past the die (PDN-0195), so that
 # rail joins no strap: sign-off's grid check found its 53 fillers and two
-# edge cells cut off VSS. Such a row holds only its edge cells at this stage,
-# and goes with them and its rails there; a logic cell in it stops the
-# stage.
+# edge cells cut off VSS. Such a row goes with its edge cells and its rails
+# there. A logic cell in it (a scan hop buffer, in run freeze-signoff) moves
+# to the nearest free site above, and only its nets are routed again.
+proc move_off_edge_row {cells} {
+  global block build_dir
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    lassign [$inst getLocation] x y
+    puts [format "final: %s moved off the die's edge row to (%.3f, %.3f)" [$inst getName] [microns $x] [microns $y]]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/6_final_drc.rpt -verbose 1
+}
+
 set die_bottom [[$block getDieArea] yMin]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -33,6 +68,7 @@ foreach row [$block getRows] {
     continue
   }
   set edge_cells {}
+  set logic_cells {}
   foreach inst [$block getInsts] {
     set location [$inst getLocation]
     if {[lindex $location 1] != $die_bottom || [[$inst getMaster] isBlock]} {
@@ -42,10 +78,11 @@ foreach row [$block getRows] {
     if {$x < [$box xMin] || $x >= [$box xMax]} {
       continue
     }
-    if {![string match PHY_EDGE_ROW_* [$inst getName]]} {
-      error "final: [$inst getName] stands in the row [$row getName] on the die's edge, whose VSS rail is not fed"
+    if {[string match PHY_EDGE_ROW_* [$inst getName]]} {
+      lappend edge_cells $inst
+    } else {
+      lappend logic_cells $inst
     }
-    lappend edge_cells $inst
   }
   foreach inst $edge_cells {
     odb::dbInst_destroy $inst
@@ -72,6 +109,9 @@ foreach row [$block getRows] {
   }
   puts "final $design: row [$row getName] on the die's south edge removed with [llength $edge_cells] edge cells and $rails rail shapes"
   odb::dbRow_destroy $row
+  if {[llength $logic_cells] > 0} {
+    move_off_edge_row $logic_cells
+  }
 }
 
 # fill
