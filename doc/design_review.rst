@@ -81,7 +81,7 @@ The plan was reviewed against the statement of work by working concrete cases th
      - major
      - The first placement of the allocator at the plan's 140 x 64 um came to 88.9% utilization, since its cells take 5,700 um2 against 3,900 planned.
      - The allocator becomes 156 x 86 um, the center strip 100 um and the die 426 x 340 um. The banks' pin zones shrink to 130 um, so that no bank pin lies over the allocator.
-     - Placement of the allocator on the new outline: 59.3% utilization, +0.1 ps. The floorplan check in CI passes on it (runs, partitions-new-outline).
+     - Placement of the allocator on the new outline: 59.3% utilization, +0.1 ps. The floorplan check in CI passes on it (runs, partitions-new-outline). At RTL freeze the outline became 156 x 90.18 um, 56% of its core at the floorplan (runs, freeze-signoff).
    * - AR-2
      - major
      - With the arbiter on the allocator's east side and ``available`` on its west edge, ``read_set[4]`` to ``available[0]`` crossed the block and missed by 23.6 ps at placement, with three gates and about 85 ps of wire.

@@ -66,6 +66,11 @@ The first synthesis at ``SUBBANKS`` = 4, before scan and placement:
 
 The allocator is twice its estimate, because its 4,096 bitmap flops and 4,096 prefetch and gather flops each need set, clear and select logic. The bank is a third of its estimate, since it holds little beyond its port registers and the read select. With four banks the whole design has about 78,000 cells at synthesis.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0782cb7, the last change to rtl/. The first full pass through every level (runs top-route and alloc-tree) called for one change, which that commit makes: sign-off's crossing check read ``reset/rst_n: stage 1 of 2 (u_reset_control.u_core_sync.gen_copy[0].first_q) must feed one flip-flop of its own clock and nothing else``, because synthesis had merged the equal first stages of the core reset's 14 synchronizer copies into one flop. The first stage now carries a keep, and the top's synthesis has 14 of them. The outlines of the die and of each partition are fixed with the freeze (Floorplan). A later RTL change needs a reason from a report, a review or a failing test, which its commit names.
+
 Write path
 ----------
 
@@ -264,7 +269,7 @@ The script prints one ``SCAN_SHIFT PASS`` or ``SCAN_SHIFT FAIL`` line a level. `
 Floorplan
 ---------
 
-The outlines below follow from the first placement, at a utilization of about 55% for the bank and 56% for the allocator. The allocator's cell area came to 5,700 um2 at synthesis, so it needs about 13,400 um2, which does not fit the 140 x 64 um of the first plan. The outlines are fixed at RTL freeze from the measured cell area. RTL freeze is not declared yet. The first full pass (runs top-route and alloc-tree) called for one more RTL change, a keep on the first stage of each reset synchronizer copy, since synthesis merged the 14 first stages of the core reset's synchronizer into one flop (sign-off's crossing check, reset/rst_n); it is made (commit 0782cb7), and no layout has been built from it yet. From the final databases' cell areas, the outlines at freeze would be 207.990 x 113.26 um for the bank (55%) and 156 x 103 um for the allocator (56%), and with 16 um channel rows a strip of 135 um and a die of about 425.970 x 361.5 um; they are not applied.
+The outlines are fixed at RTL freeze (commit 0782cb7) from the cell area measured at the floorplan, where the synthesized netlist, its taps and the macros stand in the core. The allocator's take 7,586 um2, so the 56% start needs 13,550 um2 of core, and the allocator is 156 x 90.18 um (326 rows inside its 1.08 um margins, 56.0%). The bank's take 12,575 um2, of which the macros are 11,236, and 55% would need a bank 113.26 um high. The bank's height is set by routing instead. Its logic band carries about 900 nets west and east under the macro row and needs the 37.8 um derived below, and at 120.21 um the bank's global route still overflowed in its second round (runs, bank-route). The bank therefore stays 207.990 x 123.12 um, at 50.5% of its core at the floorplan, and that miss of the 55% start stands as a listed miss of the utilization target.
 
 .. list-table::
    :header-rows: 1
@@ -277,21 +282,21 @@ The outlines below follow from the first placement, at a utilization of about 55
      - 207.990 x 123.12 um
      - 25,608 um2 (11,236 macro)
    * - ``corsica_alloc``
-     - 156 x 86 um
-     - 13,416 um2 (1,124 macro)
+     - 156 x 90.18 um
+     - 14,068 um2 (1,124 macro)
    * - ``corsica_pb``
-     - 425.970 x 364.24 um
-     - 155,155 um2
+     - 425.970 x 368.42 um
+     - 156,936 um2
 
 In each bank the eight macros stand in one row along the edge away from the center strip, in facing pairs, so that both pin edges of a sub-bank open into one channel. Both macros of a pair are turned over (R180 on the left, MX on the right), so that the clock, address and enable pins at one end of each pin edge face the logic band and the read data pins lie at the far end. The macros block M1 to M4 and their pins lie on M4 along one edge, so the channel's vertical tracks on M3 and M5 carry every net of the pair. A pair has 523 nets: 128 write data and 128 read data bits per macro, and the address, enable, write enable and clock that the two macros share. M3 has 27.8 tracks per um (36 nm pitch) and M5 20.8 (48 nm), so at 75% use a channel needs 523 / (0.75 x 48.6) = 14.3 um, and the channels are 16 um wide. Four pairs of 2 x 16.72 um macros and a 16 um channel take 198 um, and the bank is 207.990 um wide. At that width the M3 tracks lie symmetric in the outline (5,777 pitches of 36 nm plus twice their 9 nm offset), so a mirrored copy keeps every pin on a track. The logic band holds the input and output registers and the read select. At a cut across it under the macros, up to about 900 nets cross, because each macro output runs to its bit's read select and the write data of sub-banks 2 and 3 runs east past the pin zone. M2 and M4 give 43 horizontal tracks per um of band, 32 at the platform's global-route adjustment of 0.25, so the band is 37.8 um high, and 900 nets use 74% of its tracks. The 84 um macro row, the band and 1.32 um above the macros give 123.12 um, a whole number of rows.
 
 The bank's signal pins lie on its strip-facing edge, on the 130 um nearest its outer side, all on M3 tracks (2,138 signal pins, about 16.6 per um, 60% of the tracks). Each pin stands where its net runs in the band: the write data of a sub-bank toward its macro edges, and the four lanes' read data of one bit side by side, the read groups west of sub-bank 1. One AND-OR per bit then gathers the four sub-banks, and each macro output crosses the band once. The bank's clock pin is at the middle of the same edge, also on M3.
 
-The four banks stand in a 2x2 arrangement around a horizontal center strip 118 um high, with a plain channel of 9.990 um between the west and east columns, so the die is 2 x 207.990 + 9.990 = 425.970 um wide and 2 x 123.12 + 118 = 364.24 um high. A mirrored bank puts the pin at x from its west edge at D - x on the die, so the die's width D must be 18 nm more than a multiple of 36 nm for the pins of the east banks to land on the top's M3 tracks, and every bank's origin is a multiple of 36 nm. The strip holds the 86 um allocator with 16 um channel rows above and below it, sized below. The allocator's origin is rounded down to a whole number of the top's 48 nm M4 and M5 track pitches (134.976, 139.104 um), so that its edge pins, which lie on its own tracks, lie on the top's too: from the centered origin, 9 nm off in x and 4 nm in y, the detailed router found no access to 194 of its pins (runs, top-route). The gap between the banks' pin zones is 425.970 - 2 x 130 = 166 um, which takes the 156 um allocator. ``u_bank0`` (northwest) is placed R0, ``u_bank1`` (northeast) MY, ``u_bank2`` (southwest) MX and ``u_bank3`` (southeast) R180, so that every bank faces the strip and no bank pin lies over the allocator.
+The four banks stand in a 2x2 arrangement around a horizontal center strip 122.18 um high, with a plain channel of 9.990 um between the west and east columns, so the die is 2 x 207.990 + 9.990 = 425.970 um wide and 2 x 123.12 + 122.18 = 368.42 um high. A mirrored bank puts the pin at x from its west edge at D - x on the die, so the die's width D must be 18 nm more than a multiple of 36 nm for the pins of the east banks to land on the top's M3 tracks, and every bank's origin is a multiple of 36 nm. The strip holds the 90.18 um allocator with 16 um channel rows above and below it, sized below. The allocator's origin is rounded down to a whole number of the top's 48 nm M4 and M5 track pitches (134.976, 139.104 um), so that its edge pins, which lie on its own tracks, lie on the top's too: from the centered origin, 9 nm off in x and 4 nm in y, the detailed router found no access to 194 of its pins (runs, top-route). The gap between the banks' pin zones is 425.970 - 2 x 130 = 166 um, which takes the 156 um allocator. ``u_bank0`` (northwest) is placed R0, ``u_bank1`` (northeast) MY, ``u_bank2`` (southwest) MX and ``u_bank3`` (southeast) R180, so that every bank faces the strip and no bank pin lies over the allocator.
 
 The strip carries the data from west to east. The west end holds the ingress lane registers, FIFOs and handle registers. The allocator sits at the center, between the banks' pin zones. The egress holding buffers and the arbiter sit against its west side, beside the ingress lane control. The east end holds the read combine, the output registers and the register block. The read data of the two west banks is combined in the strip at their pins before it goes east, and likewise for the east banks, which leaves about 2,300 nets across the allocator's span. The top carries them on M6 over the allocator, in the channel rows beside it and on M6 over the banks, with repeaters in the strip. The read combine keeps each pair's word as a net of its own, since synthesis otherwise merges the four banks' bits into one gate beside the output registers.
 
-Beside the allocator the top has about 1,890 west-east tracks after the global router's adjustments: 1,209 of M6 over the allocator's 86 um, and about 49 a micron of M2, M4 and M6 in the channel rows. The measured crossing is 2,266 nets at the die's center line (runs, top-read-combine), so channel rows of 7 um left the router to detour the rest over the banks, which cost up to 1 ns at the global route. At about 85% use of the tracks the channel rows need about 30 um together, so each is 16 um high. With them ten rounds of the top's global route leave an overflow of 54 instead of 1,141, and little of the traffic leaves the strip (M7 at 5.6% use). The rows hold the top's repeaters and loop logic and are meant as part of the strip. The channel target script (scripts/targets/channels.py) counts them as plain channels, so it fails on them at 16 um against its 10 um limit. That stays a listed miss until it is settled whether rows that hold logic count as plain channels.
+Beside the allocator the top has about 1,890 west-east tracks after the global router's adjustments: 1,209 of M6 over the allocator (86 um high in run top-read-combine), and about 49 a micron of M2, M4 and M6 in the channel rows. The measured crossing is 2,266 nets at the die's center line (runs, top-read-combine), so channel rows of 7 um left the router to detour the rest over the banks, which cost up to 1 ns at the global route. At about 85% use of the tracks the channel rows need about 30 um together, so each is 16 um high. With them ten rounds of the top's global route leave an overflow of 54 instead of 1,141, and little of the traffic leaves the strip (M7 at 5.6% use). The rows hold the top's repeaters and loop logic and are meant as part of the strip. The channel target script (scripts/targets/channels.py) counts them as plain channels, so it fails on them at 16 um against its 10 um limit. That stays a listed miss until it is settled whether rows that hold logic count as plain channels.
 
 Ingress and handle return lie on the west edge, egress handles and read data on the east edge, and the register bus with its reset and phase on the south edge. The west and east edges each carry about 1,084 pins, on M4 and M6 along the strip and on M6 along the banks. The ``clk`` port is on the south edge at the central channel.
 
@@ -362,7 +367,7 @@ These budgets must hold in all four bank placements, because the bank has one ab
 Power grid and IR drop
 ----------------------
 
-The partitions carry M1 rails and M5 straps, with their supply pins on the M5 straps. The top carries M8 and M9 straps, which join each partition's M5 pins through via stacks, and its own standard cells through stacked vias to the rails. The top's own M5 strap pairs in the strip and the channel stand on a 5.4 um pitch from 4.8 um in from the west edge, which keeps their via stacks clear of the west edge's M4 and M6 pins and out of each partition's 1 um edge margin, and the channel's south pins take only slots at least 0.1 um clear of a pair. The block is fed from the chip's grid above it, modelled as feed points on the M9 straps: each rail on a 50 um grid, the VDD and VSS grids offset by 25 um, each point spread over the straps under a 16 um pad.
+The partitions carry M1 rails and M5 straps, with their supply pins on the M5 straps. The top carries M8 and M9 straps, which join each partition's M5 pins through via stacks, and its own standard cells through stacked vias to the rails. M9 runs 1.6 um wide on a 10 um pitch. M8 runs 0.6 um wide on a 9.6 um pitch, because each stack's M6 and M7 pads are as high as the M8 strap is wide, and M6 may be at most 640 nm wide across its direction (M6.W.2). The top's own M5 strap pairs in the strip and the channel stand on a 5.4 um pitch from 4.8 um in from the west edge, which keeps their via stacks clear of the west edge's M4 and M6 pins and out of each partition's 1 um edge margin, and the channel's south pins take only slots at least 0.1 um clear of a pair. The block is fed from the chip's grid above it, modelled as feed points on the M9 straps: each rail on a 50 um grid, the VDD and VSS grids offset by 25 um, each point spread over the straps under a 16 um pad.
 
 The static IR limit of 3% per rail is shared as 2% for the top and 1% for each partition, because the drops add along the path from the bump to a partition's cells. For IR analysis each ``fakeram_256x128`` draws 4 mW and each ``fakeregfile_128x64`` 2 mW (estimates), which gives 136 mW of macro power and about 1.1 W/mm2 over the die.
 
@@ -420,7 +425,7 @@ Cells are counted as the sign-off counts cell area, without macros, fill, taps a
 
 The starting utilization is the area of cells, taps and macros over the core on the floorplan database, before placement adds buffers. It holds when it lies within 5% of the target, that is 52.25% to 57.75% for the bank and 53.2% to 58.8% for the allocator. A 5% miss is about 6 um of the bank's height or 4 um of the allocator's, the step at which the outline is worth redrawing. Growth during placement is held to the flow's maximum by the floorplan check in CI. The top has no utilization target, because its die follows from the partitions' outlines and the channels.
 
-A channel is the free space between two facing partition edges, or a partition edge and the die edge, over their common span, with no other partition in it. The strip beside the allocator holds the top's logic and is not a plain channel. On the 425.970 x 364.24 um die the channels are the 10 um column channel and the 16 um channel rows above and below the allocator, which hold the top's logic but which the script counts as channels, and every bank abuts the die edge.
+A channel is the free space between two facing partition edges, or a partition edge and the die edge, over their common span, with no other partition in it. The strip beside the allocator holds the top's logic and is not a plain channel. On the 425.970 x 368.42 um die the channels are the 10 um column channel and the 16 um channel rows above and below the allocator, which hold the top's logic but which the script counts as channels, and every bank abuts the die edge.
 
 The tap spread is taken from the rising ``clk`` arrival at the five partition clock pins, with the tree propagated, the 5% derates applied and placement parasitics, in one session a corner. Late arrivals are compared with late ones and early with early, so the common path of the tree does not count against the spread.
 

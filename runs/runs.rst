@@ -272,6 +272,36 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 0
      - 0 (router, ECO); at sign-off 755 DRC markers in 319 of 1,591 windows and 2 LVS shorts
      - 4,075.2 (sign-off)
+   * - freeze-signoff
+     - b0b79be, d8e4095 (final)
+     - ``corsica_bank``
+     - GDS, sign-off PASS
+     - +7.8 (CTS), -4.1 (GRT), -0.8 (routed), +2.6 (ECO), +2.0 (sign-off)
+     - 0 (CTS), -4.1 (GRT), -0.8 (routed), 0 (ECO)
+     - +5.9 (CTS, FF), -37.4 (GRT, FF), -25.9 (routed, FF), +5.1 (ECO, FF), +5.1 (sign-off, FF)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 1,680.6 (sign-off)
+   * - freeze-signoff
+     - b0b79be
+     - ``corsica_alloc``
+     - GDS, sign-off
+     - -2.4 (CTS), -111.3 (GRT), -134.9 (routed), -140.2 (ECO), -134.7 (sign-off)
+     - -5.0 (CTS), -6,262 (GRT), -3,964 (routed), -1,935 (ECO), -1,415 (sign-off)
+     - +8.5 (CTS, FF), -15.8 (GRT, FF), -10.1 (routed, FF), +8.8 (ECO, FF), +8.8 (sign-off, FF)
+     - 0
+     - 1 short on M4 (router, ECO, sign-off); DRC and LVS pass
+     - 7,480.2 (sign-off)
+   * - freeze-signoff
+     - b0b79be, d8e4095 (final)
+     - ``corsica_pb``
+     - GDS, sign-off
+     - -0.24 (placed), -92.4 (CTS), -102.8 (GRT), -123.7 (routed), -176.6 (ECO), -179.3 (sign-off)
+     - -0.3 (placed), -45,367 (CTS), -16,827 (GRT), -35,405 (routed), -19,005 (ECO), -21,030 (sign-off)
+     - +9.9 (CTS, FF), -27.5 (GRT, FF), -27.6 (routed, FF), +3.1 (ECO, FF), +3.1 (sign-off, FF)
+     - 0
+     - 0 (router, ECO, final); DRC on 319 of 1,591 windows and LVS pass
+     - 4,297.1 (sign-off)
 
 Records of the runs that decided something:
 
@@ -295,5 +325,6 @@ Records of the runs that decided something:
 * ``top-read-combine.rst``: the west banks' read data combined before it crosses the die, the top's global route on it, and the strip's shortfall of west-east tracks
 * ``alloc-tree.rst``: the allocator's tree settings in the flow, its second full route and sign-off, and its final views' later clock
 * ``top-route.rst``: the allocator's origin on the top's tracks, the straps off the west pins, the top's first detailed route, ECO, GDS and sign-off
+* ``freeze-signoff.rst``: every level rebuilt by ``make signoff`` from a clean checkout at RTL freeze, on the final outlines, and signed off
 
-The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the top's final database of top-route, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
+The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the top's final database of freeze-signoff, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
