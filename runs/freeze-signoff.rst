@@ -73,7 +73,7 @@ Sign-off
      - FAIL
      - setup -179.3 ps SS (587 endpoints, 21.03 ns), -30.0 ps TT; 44 slews (456 ps); ``axi_rst_n`` unbuffered; clock port skew 86.7 ps; clock slew 105.9 ps at TT; IR 4.61% VDD, 3.71% VSS; the allocator's verdict
 
-Both partitions' and the top's ``record`` checks failed on the figures that the outlines moved (the allocator's die and core area, the top's cell area, wire length, slacks and excepted endpoints), and their figures were renewed with ``signoff run ... --only ... --record`` on the same databases. The top's excepted endpoints went from 8 to 60 because the reset synchronizer now has 14 first stages under the reset ports' maximum delay.
+The allocator's and the top's ``record`` checks failed on the figures that this pass moved (the allocator's die and core area and wire length, the top's cell area, wire length, slacks and excepted endpoints). Their figures in runs/signoff.csv were renewed on the same databases with ``signoff run signoff/corsica_alloc.toml --only placement,routing --record`` and ``signoff run signoff/corsica_pb.toml --only placement,routing,slack,exceptions --record``. The top's excepted endpoints went from 8 to 60 because the reset synchronizer now has 14 first stages under the reset ports' maximum delay.
 
 What the fixes of this pass gained, against top-route:
 

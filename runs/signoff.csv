@@ -2,9 +2,9 @@ name,figure,value
 corsica_alloc,bench_cycles,1359
 corsica_alloc,bench_read_cells_per_cycle,4
 corsica_alloc,bench_write_cells_per_cycle,4
-corsica_alloc,cell_area_um2,7500.51
-corsica_alloc,core_area_um2,12872.4
-corsica_alloc,die_area_um2,13416
+corsica_alloc,cell_area_um2,7480.23
+corsica_alloc,core_area_um2,13536.8
+corsica_alloc,die_area_um2,14068.1
 corsica_alloc,excepted_endpoints,0
 corsica_alloc,exceptions,2
 corsica_alloc,hold_slack_ns,0.00779
@@ -13,7 +13,7 @@ corsica_alloc,power_mw,39.5382
 corsica_alloc,setup_slack_ns,-0.127029
 corsica_alloc,synth_cells,36631
 corsica_alloc,timed_endpoints,40108
-corsica_alloc,wire_length_um,343390
+corsica_alloc,wire_length_um,333622
 corsica_bank,bench_cycles,1359
 corsica_bank,bench_read_cells_per_cycle,4
 corsica_bank,bench_write_cells_per_cycle,4
@@ -32,16 +32,16 @@ corsica_bank,wire_length_um,327244
 corsica_pb,bench_cycles,1359
 corsica_pb,bench_read_cells_per_cycle,4
 corsica_pb,bench_write_cells_per_cycle,4
-corsica_pb,cell_area_um2,4075.18
-corsica_pb,core_area_um2,155144
-corsica_pb,die_area_um2,155155
-corsica_pb,excepted_endpoints,8
+corsica_pb,cell_area_um2,4297.13
+corsica_pb,core_area_um2,156870
+corsica_pb,die_area_um2,156936
+corsica_pb,excepted_endpoints,60
 corsica_pb,exceptions,3
-corsica_pb,hold_slack_ns,-0.023981
+corsica_pb,hold_slack_ns,0.001788
 corsica_pb,max_delays_ns,0.889
 corsica_pb,period_ns,0.889
 corsica_pb,power_mw,335.136
-corsica_pb,setup_slack_ns,-0.113561
+corsica_pb,setup_slack_ns,-0.179277
 corsica_pb,synth_cells,15373
 corsica_pb,timed_endpoints,32326
-corsica_pb,wire_length_um,1.59814e+06
+corsica_pb,wire_length_um,1.55471e+06
