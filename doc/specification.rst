@@ -337,34 +337,90 @@ The macro branch is mostly wire, and the register tree mostly cells, so the lead
 Partition port budgets
 ----------------------
 
-Every path between the top and a partition starts and ends at a register, except the allocation loop. A registered path across the boundary has 889 ps less 27 ps of uncertainty. The top holds the long wires, with repeaters in the strip, so it gets the larger share. An input of a partition may arrive 40% of the period (356 ps) after the mean clock arrival at its registers, which leaves the partition 506 ps from its pin to a register. An output must leave within 25% of the period, so the top has 667 ps from the partition's pin to its own register or the other partition's pin. The loop's three ports have their own budgets:
+A path between the top and a partition has 889 ps less 27 ps of setup uncertainty, and each side gets a share of it, counted from the mean clock arrival at the partition's registers. An input budget is the latest arrival at the partition's pin; an output budget is the external delay, so the partition must bring the output to its pin within the rest of the period less the uncertainty. The top holds the long wires, with repeaters in the strip, so it gets the larger share wherever the partition's own path allows.
+
+The bank's inputs do not all end in a plain register. The write data and address go through the bank's port buffers and the hold buffers of its tree, and the write and read enables open the sub-banks' clock gates, whose enable is checked at the gate, ahead of the registers. Each input group therefore has its own budget: the latest arrival that leaves the group's slowest path inside the bank 10 ps of setup slack at the slow corner, rounded down to a whole percent. The bank's paths were measured on the bank's sign-off views of run freeze-signoff, timed against the 40% budget that the flow builds every bank input to:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 18 16
+
+   * - Bank inputs
+     - Slack at 40%
+     - Needed inside
+     - Budget in
+     - Left inside
+   * - ``write_data``
+     - 237.1 ps
+     - 268.9 ps
+     - 65% (578 ps)
+     - 284 ps
+   * - ``write_address``
+     - 267.9 ps
+     - 238.1 ps
+     - 65% (578 ps)
+     - 284 ps
+   * - ``write_enable``
+     - 118.6 ps
+     - 387.4 ps
+     - 52% (462 ps)
+     - 400 ps
+   * - ``read_enable``
+     - 169.4 ps
+     - 336.6 ps
+     - 57% (507 ps)
+     - 355 ps
+   * - ``read_subbank``
+     - 271.1 ps
+     - 234.9 ps
+     - 65% (578 ps)
+     - 284 ps
+   * - ``read_address``
+     - 257.0 ps
+     - 249.0 ps
+     - 65% (578 ps)
+     - 284 ps
+   * - ``rst_n``
+     - 205.8 ps
+     - 300.2 ps
+     - 62% (551 ps)
+     - 311 ps
+   * - ``scan_in``, ``scan_en``
+     - 
+     - 
+     - 40% (356 ps)
+     - 506 ps
+
+"Needed inside" is 862 ps less 356 ps less the slack. ``write_address`` and the read commands could take up to 69%, 69% and 67%; they are held to 65% with the write data. The bank's outputs, ``read_valid`` and ``read_data``, keep an external delay of 75% (667 ps), which leaves the bank 195 ps: its slowest output keeps 2.0 ps of it. The flow builds the bank with every input at 40% (constraints/corsica_bank.sdc), tighter than these budgets, and the bank's sign-off reads the budgets from constraints/corsica_bank_budgets.sdc after it, so that the bank need not be built again when a share moves within what its paths leave.
+
+The write commands show why a single share did not fit. Each lane's slot select picks one of three slot registers through an AND-OR mux (ingress lane) whose output runs to all four banks, the east banks' pins about 300 um from the lane. With one select register, its fanout to 256 mux inputs took 137 ps through four buffers, and the write data reached the west banks' pins 506 to 531 ps and the east banks' 681 to 719 ps after their registers' mean (flat timing, run second-closure), against the 356 ps of a 40% share. The select is therefore held in eight copies a lane, one for each 32-bit slice, and the top must bring the write data to every bank by 578 ps.
+
+The allocator's registered ports keep 40% in and 75% out (506 and 195 ps inside). Its write commands reach the banks' ``write_enable`` through the top's sub-bank decode, so that path is shared by three budgets: the allocator's 195 ps, the top's decode and wire, and the bank's 400 ps behind its pin. The loop's three ports have their own budgets:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
 
-   * - Partition ports
+   * - Allocator ports
      - External delay
      - Time left inside
-   * - bank and allocator registered inputs
+   * - registered inputs (``free_*``, ``rst_n``)
      - 356 ps in (40%)
      - 506 ps
-   * - bank and allocator registered outputs
+   * - registered outputs (``write_*``, ``free_count``, ``free_error``)
      - 667 ps out (75%)
      - 195 ps
-   * - allocator ``read_set``
+   * - ``read_set``
      - 300 ps in
      - loop, see above
-   * - allocator ``request``
+   * - ``request``
      - 600 ps in
      - loop, see above
-   * - allocator ``available``
+   * - ``available``
      - 359 ps out (leaves by 530 ps)
      - loop, see above
 
-These budgets must hold in all four bank placements, because the bank has one abstract and the four copies see different wire lengths at the top.
-
-The 40% share does not fit the bank's write commands, which do not leave a register of the top directly. Each lane's ``send_slot_q`` selects one of its slot registers through an AND-OR mux (ingress lane), and the mux output runs to all four banks, the east banks 300 um away. The select's fanout to 256 mux inputs alone takes about 200 ps at SS, so the write data reach the west banks' pins about 570 ps and the east banks' 830 to 880 ps after the banks' register mean (flat timing, run freeze-signoff), against 356 ps. Inside the bank the same inputs keep 236.5 ps of setup slack at the 40% budget (bank sign-off views of that run), so the bank needs about 270 ps from its pin to its register. A split of 65% (578 ps) for the top and 35% for the bank on ``write_*`` would leave both sides their need; it is not applied yet, because it changes the bank's constraints, so that the bank must be rebuilt and signed off again, and it still needs the east banks' write data at or under 578 ps. Until then the budgets above stand and are missed.
+These budgets must hold in all four bank placements, because the bank has one abstract and the four copies see different wire lengths at the top. ``scripts/targets/port_budgets.py`` reads them from each partition's sign-off configuration and judges every copy in flat timing.
 
 Power grid and IR drop
 ----------------------

@@ -25,6 +25,12 @@ module corsica_ingress_lane (
 
   localparam int SLOTS = 3;
   localparam int CELL_BITS = corsica_pkg::CELL_BITS;
+  // The slot select drives the write data mux of all 256 bits. Each copy
+  // of it selects one slice, so that no select net fans out to more than
+  // 32 mux inputs (flat timing: a single select took 137 ps through a
+  // chain of four buffers before the mux).
+  localparam int SELECT_COPIES = 8;
+  localparam int SLICE_BITS = CELL_BITS / SELECT_COPIES;
 
   // The ring holds the cells still waiting for a sub-bank and the one whose
   // data goes to the banks this cycle. Every accepted cell is written at the
@@ -33,7 +39,6 @@ module corsica_ingress_lane (
   logic [1:0]       waiting_q;
   logic [SLOTS-1:0] head_slot_q;
   logic [SLOTS-1:0] write_slot_q;
-  logic [SLOTS-1:0] send_slot_q;
   logic             ready_q;
 
   logic             accept;
@@ -78,8 +83,17 @@ module corsica_ingress_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    send_slot_q <= head_slot_q;
+  // deliberate copies of the slot select, one a slice of the write data
+  logic [SLOTS-1:0] send_slot_q [SELECT_COPIES];
+
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : gen_select
+    (* keep *) logic [SLOTS-1:0] select_q;
+
+    always_ff @(posedge clk) begin
+      select_q <= head_slot_q;
+    end
+
+    assign send_slot_q[c] = select_q;
   end
 
   // cell slots
@@ -106,8 +120,11 @@ module corsica_ingress_lane (
   // granted cell to the banks
   always_comb begin
     write_data = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      write_data = write_data | (slot_data_q[k] & {CELL_BITS{send_slot_q[k]}});
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        write_data[c*SLICE_BITS +: SLICE_BITS] = write_data[c*SLICE_BITS +: SLICE_BITS]
+          | (slot_data_q[k][c*SLICE_BITS +: SLICE_BITS] & {SLICE_BITS{send_slot_q[c][k]}});
+      end
     end
   end
 

@@ -9,11 +9,11 @@ gds = "build/corsica_bank/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/corsica_bank.sdc"]
+sdc = ["constraints/corsica_bank.sdc", "constraints/corsica_bank_budgets.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/corsica_bank.sdc"]
+sdc = ["constraints/corsica_bank.sdc", "constraints/corsica_bank_budgets.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -28,6 +28,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# input budgets by interface (constraints/corsica_bank_budgets.sdc)
+[[timing.port]]
+name = ["write_data*", "write_address*", "read_subbank*", "read_address*"]
+input_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["rst_n"]
+input_pct = [0.0, 62.0]
+
+[[timing.port]]
+name = ["read_enable*"]
+input_pct = [0.0, 57.0]
+
+[[timing.port]]
+name = ["write_enable*"]
+input_pct = [0.0, 52.0]
 
 [[timing.port]]
 name = ["*"]
