@@ -53,7 +53,7 @@ Stages
 Sign-off
 --------
 
-``corsica_alloc``: SIGNOFF FAIL (``signoff run signoff/corsica_alloc.toml``, 23 checks passed). Open: setup at SS -38.6 ps (25 of 19,950 endpoints, 0.346 ns in all; ``read_set[14]`` into ``write_address[16]``, whose register is pinned at the west edge and clocks about 42 ps before the allocator's mean), met at TT; output setup -6.2 ps in func (7 endpoints) and -4.4 ps in shift (2); clock-pin slew 83.3 ps at TT on 16 pins against 60 ps; the same M4 short as in run freeze-signoff, between ``read_data[32]`` of group 0 member 0 and the pin edge of group 0's free-list macro, which the router does not report. The eight slews over 320 ps of run freeze-signoff are gone, so their pending row was removed.
+``corsica_alloc``: SIGNOFF FAIL (``signoff run signoff/corsica_alloc.toml``, 23 checks passed). Open: setup at SS -38.6 ps (25 of 19,950 endpoints, 0.346 ns in all; ``read_set[14]`` into ``write_address[16]``, whose register is pinned at the west edge and clocks about 42 ps before the allocator's mean), met at TT; output setup -6.2 ps in func (7 endpoints) and -4.4 ps in shift (2); clock-pin slew 83.3 ps at TT on 16 pins against 60 ps; the same M4 short as in run freeze-signoff, between ``read_data[32]`` of group 0 member 0 and the pin edge of group 0's free-list macro, which the router reports in its ECO stage and leaves. The eight slews over 320 ps of run freeze-signoff are gone, so their pending row was removed.
 
 ``corsica_pb``: SIGNOFF FAIL (``signoff run signoff/corsica_pb.toml``, 24 checks passed, 2,559 s). Passed among them: hold (+9.7 ps), DRC on the 319 of 1,591 windows that the deck runs, LVS, routing, crossings, the grid, power (337.8 mW) and every port buffered (``axi_rst_n`` now has one). Open:
 

@@ -22,11 +22,14 @@ foreach lib $libs {
 foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
 }
-# The placed database gives ideal-clock views for the top's placement, a
-# database with its clock tree the views for the top's tree and later stages,
-# and the final database, on its extracted parasitics, the views that the
-# top's sign-off reads.
+# The placed database gives ideal-clock views for the top's placement, and
+# the final database, on its extracted parasitics, the views for the top's
+# tree and later stages and those that the top's sign-off reads. The top
+# balances its own registers to the partitions' registers, and the
+# allocator's final tree reaches them 24 ps later than its tree did at the
+# clock-tree stage (286.2 against 262.4 ps at SS).
 set stage $::env(ABSTRACT_STAGE)
+set purpose $::env(ABSTRACT_VIEWS)
 read_db $build_dir/$stage.odb
 set built [expr {$stage ne "3_place"}]
 set final [expr {$stage eq "6_final"}]
@@ -50,31 +53,31 @@ if {$final} {
   estimate_parasitics -placement
 }
 
-set views build/corsica_pb/abstracts
-if {$final} {
-  set views $views/final
-} elseif {$built} {
-  set views $views/built
-}
+set views [dict get {placed build/corsica_pb/abstracts built build/corsica_pb/abstracts/built
+  final build/corsica_pb/abstracts/final} $purpose]
 file mkdir $views
 write_timing_model -library_name ${level}_$tag $views/${level}_$tag.lib
 
 # input slew limit
 # The written view has no transition limit on its inputs, so the top's
-# repair left a net into both east banks at 1,245 ps of slew. Each input
-# takes the 320 ps that the kit's cells allow at an output (the view's time
-# unit is 1 ps).
+# repair left a net into both east banks at 1,245 ps of slew. The sign-off
+# views take the 320 ps that the kit's cells allow at an output (the view's
+# time unit is 1 ps). The flow's views take 100 ps: at 352 ps the first
+# cell behind an east bank's write data pin took 339 ps (flat timing, run
+# second-closure), which the bank's budget, timed from a four-finger
+# buffer at its pin, does not allow for.
+set input_slew_limit [expr {$purpose eq "final" ? 320 : 100}]
 set channel [open $views/${level}_$tag.lib]
 set liberty [read $channel]
 close $channel
-set inputs [regsub -all {(\n *)direction : input;} $liberty "&\\1max_transition : 320;" liberty]
+set inputs [regsub -all {(\n *)direction : input;} $liberty "&\\1max_transition : $input_slew_limit;" liberty]
 if {$inputs == 0} {
   error "view of $level: no input pin to limit"
 }
 set channel [open $views/${level}_$tag.lib w]
 puts -nonewline $channel $liberty
 close $channel
-if {$corner eq "slow" && !$built} {
+if {$corner eq "slow" && $purpose eq "placed"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   # The global router reads a block's obstruction on its highest layer as a
   # partial blockage of the layer above too: with M5 in the abstracts, M6

@@ -56,10 +56,15 @@ set_dont_use $dont_use_repair
 set_max_fanout $max_fanout [current_design]
 set repair_report $build_dir/5_1_grt_congestion_repair.rpt
 set repair_overflow 0
-foreach round {1 2} {
+# A third round repairs slew and capacitance alone: the second round's
+# incremental route left 31 nets over the kit's 320 ps limit at the east
+# banks' write data pins (run second-closure), and the ECO stage only sizes.
+foreach round {1 2 3} {
   estimate_parasitics -global_routing
   repair_design
-  repair_timing -setup -repair_tns 100
+  if {$round < 3} {
+    repair_timing -setup -repair_tns 100
+  }
   file delete $repair_report
   global_route -start_incremental -allow_congestion
   detailed_placement -max_displacement {1000 300}

@@ -11,8 +11,9 @@ run_top = LEVEL=corsica_pb THREADS=$(TOP_THREADS) $(OPENROAD) -no_init -no_splas
 .PHONY: top-synth top-abstracts top-floorplan top-global-place top-place top-timing top-congestion top-image
 .PHONY: top-built-abstracts top-cts
 
-# The top's tree and later stages read views of the partitions' built trees.
-PARTITION_STAGE ?= 4_cts
+# The top's tree and later stages read views of the partitions' final
+# databases, with the flow's slew limit at their inputs.
+PARTITION_STAGE ?= 6_final
 TOP_BUILT_VIEWS = $(foreach p,$(TOP_PARTITIONS),$(TOP_BUILD)/abstracts/built/$(p)_clock.tcl)
 
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -33,16 +34,16 @@ $(TOP_BUILD)/1_synth.v: $(RTL_FILES) $(TOP_FLOW)/synth.tcl flow/common/settings.
 # partition abstracts, from each partition's placed database, one corner a session
 $(TOP_BUILD)/abstracts/%.lef: build/%/3_place.odb constraints/%.sdc $(TOP_FLOW)/abstracts.tcl
 	@mkdir -p $(@D)
-	LEVEL=$* ABSTRACT_STAGE=3_place ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_SS.log $(TOP_FLOW)/abstracts.tcl
-	LEVEL=$* ABSTRACT_STAGE=3_place ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
-	LEVEL=$* ABSTRACT_STAGE=3_place ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=3_place ABSTRACT_VIEWS=placed ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_SS.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=3_place ABSTRACT_VIEWS=placed ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=3_place ABSTRACT_VIEWS=placed ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
 
 $(TOP_BUILD)/abstracts/built/%_clock.tcl: build/%/$(PARTITION_STAGE).odb constraints/%.sdc $(TOP_FLOW)/abstracts.tcl
 	@mkdir -p $(@D)
 	rm -f $@
-	LEVEL=$* ABSTRACT_STAGE=$(PARTITION_STAGE) ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_SS.log $(TOP_FLOW)/abstracts.tcl
-	LEVEL=$* ABSTRACT_STAGE=$(PARTITION_STAGE) ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
-	LEVEL=$* ABSTRACT_STAGE=$(PARTITION_STAGE) ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=$(PARTITION_STAGE) ABSTRACT_VIEWS=built ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_SS.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=$(PARTITION_STAGE) ABSTRACT_VIEWS=built ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=$(PARTITION_STAGE) ABSTRACT_VIEWS=built ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
 
 # The top's sign-off reads views of the partitions' final databases, on their
 # extracted parasitics, one corner a session.
@@ -53,9 +54,9 @@ top-final-views: $(TOP_FINAL_VIEWS)
 $(TOP_BUILD)/abstracts/final/%_clock.tcl: build/%/6_final.odb constraints/%.sdc $(TOP_FLOW)/abstracts.tcl
 	@mkdir -p $(@D)
 	rm -f $@
-	LEVEL=$* ABSTRACT_STAGE=6_final ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_SS.log $(TOP_FLOW)/abstracts.tcl
-	LEVEL=$* ABSTRACT_STAGE=6_final ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
-	LEVEL=$* ABSTRACT_STAGE=6_final ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=6_final ABSTRACT_VIEWS=final ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_SS.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=6_final ABSTRACT_VIEWS=final ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
+	LEVEL=$* ABSTRACT_STAGE=6_final ABSTRACT_VIEWS=final ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BUILT_VIEWS)
 	$(call run_top,$(@D)/4_cts,$(TOP_FLOW)/cts.tcl)
