@@ -322,6 +322,26 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 0
      - 0 (router, ECO, final); DRC on 319 of 1,591 windows and LVS pass
      - 4,596.1 (sign-off)
+   * - budget-closure
+     - d3ab165
+     - ``corsica_bank``
+     - sign-off PASS (run freeze-signoff's database, budgets by interface)
+     - +2.0 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0; DRC and LVS pass
+     - 1,680.6 (sign-off)
+   * - budget-closure
+     - d3ab165, 18934e1
+     - ``corsica_pb``
+     - ECO (stopped by the router, DRT-1231)
+     - -47.5 (placed, with the partitions' clock margins), -21.0 (CTS), -6.5 (GRT, three rounds), -55.9 (routed)
+     - -277 (placed), -259 (CTS), -6.5 (GRT), -1,444.5 (routed)
+     - +9.9 (CTS, FF), -24.9 (GRT, FF), -41.3 (routed, FF)
+     - 0
+     - 0 (router)
+     - not measured
 
 Records of the runs that decided something:
 
@@ -347,5 +367,6 @@ Records of the runs that decided something:
 * ``top-route.rst``: the allocator's origin on the top's tracks, the straps off the west pins, the top's first detailed route, ECO, GDS and sign-off
 * ``freeze-signoff.rst``: every level rebuilt by ``make signoff`` from a clean checkout at RTL freeze, on the final outlines, and signed off
 * ``second-closure.rst``: the top timed against its built tree at placement, repaired with larger buffers and routed by resistance, its ECO stage rerouting only what changed, and the allocator repaired twice on its global routes
+* ``budget-closure.rst``: the bank's port budgets by interface and its sign-off on them, the slot select in copies, the top held to its partitions' input slew, and its ECO stage stopped by the router
 
 The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the top's final database of second-closure, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
