@@ -43,7 +43,7 @@ Stages
 
          [ERROR DRT-1231] Pin gen_ingress\[0\].u_ingress_lane.gen_slot\[2\].data_q\[252\]$_DFF_P_/SE does not have access point
 
-       so the stage wrote no database, and the final stage, the GDS and the top's sign-off did not run.
+       so the stage wrote no database, and the final stage, the GDS and the top's sign-off did not run. The stage's steps up to the router were run again in a scratch session: the register is an unchanged ``SDFHx1`` at (14.742, 241.110) um, and none of the 427 changed cells (40 of them registers, 93 hold buffers, 169 ``BUFx4f``) stands within 6 um of it across or 2 um along the rows. The router's pin access, run afresh on a database whose other routes are kept, found no access point for a pin that nothing near it had moved. In run second-closure the same stage ran through.
 
 The routed worst paths are the east banks' write data, as in run second-closure. The select now takes 36 ps through one buffer, and the slews at the banks' pins are about 18 ps, but the select registers hang on a slow leaf of the top's register tree (113 ps, 24 sinks) and clock at 548.8 ps, and two stages of ``BUFx6f`` across the allocator's span take 150 and 115 ps::
 
@@ -95,7 +95,7 @@ The port budgets were judged again on run second-closure's flat timing (``python
 What the next pass needs
 ------------------------
 
-* The top's ECO stage must route again around a changed cell whose neighbours' routes it keeps (DRT-1231), or stop before it writes nothing: the stage has no fallback to a full reroute.
-* The east banks' write data: the select registers on an early leaf of the top's register tree, stronger repeaters across the allocator's span, and a global-route estimate that matches the extraction of those wires. The top's flow meets the banks' views, not their budgets: at ``write_data[339]`` the bank's final view lets the data arrive 64.7 ps after the bank's clock pin (37.7 ps after the top's 27 ps of uncertainty), where the 65% budget ends 84.4 ps before it (the bank's register mean is 226.6 ps behind its clock pin). Why the view and the bank's own sign-off differ by about 120 ps on these pins was not found in this run.
+* The top's ECO stage, which keeps the routes of unchanged nets, can stop in the router's pin access on an unchanged cell (DRT-1231); it has no fallback to routing every net again, which took the top 103 minutes in run freeze-signoff.
+* The east banks' write data: the select registers on an early leaf of the top's register tree, stronger repeaters across the allocator's span, and a global-route estimate that matches the extraction of those wires. The top's flow meets the banks' views, not their budgets: at ``write_data[339]`` the bank's final view lets the data arrive 64.7 ps after the bank's clock pin (37.7 ps after the top's 27 ps of uncertainty), where the 65% budget ends 84.4 ps before it (taking the view's 226.6 ps from the clock pin to the register mean). The bank's own sign-off reads it otherwise: there ``write_data[810]`` reaches its register 187.3 ps after the pin, through the bank's hold buffer (124.7 ps) and port buffer, and that register clocks 56.4 ps before the reference register, so the pin must be reached 21.5 ps before the next edge at the bank's clock port, and the reference register clocks 270.5 ps after the port. So the view's setup arcs let the write data in about 59 ps later than the bank's own timing. That latency of 226.6 ps, to which the top also balances its own registers, is about 28 ps short of the register mean that flat timing finds behind ``u_bank3``'s clock pin (493.9 ps against a pin arrival of 239.1 ps in run second-closure). The view is written with the partition's constraints read without driving cells and ideal input transitions; whether its arcs carry the 5% derates was not checked.
 * The west banks' write data arrive up to 4.3 ps before the banks' register mean at FF, where the bank's budget allows none.
 * The allocator (a trial on copies of its final database, not run through the flow): its M4 short is reported by the router at the ECO stage, and lies where the net drops from M5 beside the free-list macro's pin edge, its via's M4 pad 31 nm inside the macro's obstruction in a channel whose tracks are all taken. Two repeaters on the 87 um wires into and out of the west-edge ``write_address`` registers took ``write_address[16]`` from -38.6 to +17.2 ps (extracted RC of the split nets, not rerouted), and a buffer for the registers of the two loop gates whose registers stand in two groups 25 to 29 um apart took the clock-pin slew from 83.3 to 49.3 ps at TT, at 18 to 28 ps more latency on those registers. Each needs a change to the common clock-tree or ECO stage and a run of the allocator from its tree.
