@@ -99,8 +99,19 @@ if {$corner eq "slow" && $purpose eq "placed"} {
 }
 
 # The top balances its registers to this mean arrival behind the clock pin.
+set latency 0.0
 if {$built && $corner ne "typical"} {
+  set latency [format %.1f [mean_clock_arrival clk]]
   set channel [open $views/${level}_clock.tcl a]
-  puts $channel [format "set partition_latency(%s,%s) %.1f" $level $corner [mean_clock_arrival clk]]
+  puts $channel "set partition_latency($level,$corner) $latency"
   close $channel
+}
+
+# budget views
+# The top's flow times the partitions' pins against their port budgets,
+# counted from this mean arrival (budget_views.py), not against the paths
+# inside them: the flow's corners read these, sign-off the views above.
+if {$purpose ne "final" && $corner ne "typical"} {
+  exec python3 flow/corsica_pb/budget_views.py $level $views/${level}_$tag.lib $latency signoff/$level.toml \
+    $views/${level}_${tag}_budget_max.lib $views/${level}_${tag}_budget_min.lib >@ stdout 2>@ stderr
 }

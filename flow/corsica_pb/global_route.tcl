@@ -59,11 +59,15 @@ set repair_overflow 0
 # A third round repairs slew and capacitance alone: the second round's
 # incremental route left 31 nets over the kit's 320 ps limit at the east
 # banks' write data pins (run second-closure), and the ECO stage only sizes.
+# The timing repair keeps 30 ps in hand: the east banks' write data read
+# about 50 ps worse extracted after detailed routing than on the global
+# routes' estimate, in two runs (second-closure -7.3 against -57.9 ps,
+# budget-closure -6.5 against -55.9 ps).
 foreach round {1 2 3} {
   estimate_parasitics -global_routing
   repair_design
   if {$round < 3} {
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns 100 -setup_margin 30
   }
   file delete $repair_report
   global_route -start_incremental -allow_congestion

@@ -68,12 +68,23 @@ set place_density 0.55
 # path. Placement therefore takes each partition's clock pin this much early
 # when it captures, and late when it launches. The allocator's paths into
 # it came out 96 ps better than its placed slack with 120 ps here, so it
-# takes less.
-set placement_capture_margin {corsica_bank 200.0 corsica_alloc 60.0}
+# takes less. The bank's 200 ps also covered its view's own setup arcs,
+# which let the write data in 122 ps later than the 65% budget (run
+# budget-closure); the flow's views now carry the budgets themselves
+# (budget_views.py), so the bank keeps 80 ps for the tree's offsets and
+# derates.
+set placement_capture_margin {corsica_bank 80.0 corsica_alloc 60.0}
 set placement_launch_margin {corsica_bank 60.0 corsica_alloc 60.0}
 set handle_width 12.0
 set loop_width 20.0
 set west_free_width 43.0
+
+# clock tree
+# The top's own registers lie spread along the strip and the channels, and
+# with the common clusters (60 um across) a leaf that carried the slot
+# selects took 113 ps for 24 sinks and clocked them 87 ps after the banks'
+# register mean (run budget-closure). The top keeps its leaves smaller.
+set clock_tree_options {-sink_clustering_size 20 -sink_clustering_max_diameter 30}
 
 # ECO
 # The ECO stage routes again only the nets of its new and resized cells and

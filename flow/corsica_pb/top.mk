@@ -31,14 +31,18 @@ $(TOP_BUILD)/1_synth.v: $(RTL_FILES) $(TOP_FLOW)/synth.tcl flow/common/settings.
 	@mkdir -p $(@D)
 	$(YOSYS) -q -l $(@D)/1_synth.log -c $(TOP_FLOW)/synth.tcl
 
-# partition abstracts, from each partition's placed database, one corner a session
-$(TOP_BUILD)/abstracts/%.lef: build/%/3_place.odb constraints/%.sdc $(TOP_FLOW)/abstracts.tcl
+# partition abstracts, from each partition's placed database, one corner a
+# session, with the budget views that the flow reads beside them
+TOP_BUDGET_INPUTS = $(TOP_FLOW)/budget_views.py scripts/targets/budget_table.py
+$(TOP_BUILD)/abstracts/%.lef: build/%/3_place.odb constraints/%.sdc $(TOP_FLOW)/abstracts.tcl \
+  $(TOP_BUDGET_INPUTS) signoff/%.toml signoff/%.limits.toml
 	@mkdir -p $(@D)
 	LEVEL=$* ABSTRACT_STAGE=3_place ABSTRACT_VIEWS=placed ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_SS.log $(TOP_FLOW)/abstracts.tcl
 	LEVEL=$* ABSTRACT_STAGE=3_place ABSTRACT_VIEWS=placed ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
 	LEVEL=$* ABSTRACT_STAGE=3_place ABSTRACT_VIEWS=placed ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
 
-$(TOP_BUILD)/abstracts/built/%_clock.tcl: build/%/$(PARTITION_STAGE).odb constraints/%.sdc $(TOP_FLOW)/abstracts.tcl
+$(TOP_BUILD)/abstracts/built/%_clock.tcl: build/%/$(PARTITION_STAGE).odb constraints/%.sdc $(TOP_FLOW)/abstracts.tcl \
+  $(TOP_BUDGET_INPUTS) signoff/%.toml signoff/%.limits.toml
 	@mkdir -p $(@D)
 	rm -f $@
 	LEVEL=$* ABSTRACT_STAGE=$(PARTITION_STAGE) ABSTRACT_VIEWS=built ABSTRACT_CORNER=slow $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_SS.log $(TOP_FLOW)/abstracts.tcl
@@ -108,9 +112,11 @@ top-final: $(TOP_BUILD)/6_final.gds
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/detail_route.tcl
 	$(call run_top,$(@D)/5_2_route,$(TOP_FLOW)/detail_route.tcl)
 
-# The last violations are repaired on the extracted routed database.
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/extract_routed.tcl
-	$(call run_top,$(@D)/5_3_eco,flow/common/eco.tcl)
+# The last violations are repaired on the extracted routed database, by the
+# common stage with the top's retry of the router (eco.tcl).
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/extract_routed.tcl \
+  $(TOP_FLOW)/eco.tcl
+	$(call run_top,$(@D)/5_3_eco,$(TOP_FLOW)/eco.tcl)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/final.tcl
 	$(call run_top,$(@D)/6_final,$(TOP_FLOW)/final.tcl)

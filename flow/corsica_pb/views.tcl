@@ -31,17 +31,22 @@ if {$abstract_stage eq "built"} {
   }
 }
 
+# The flow reads each partition's budget views (abstracts.tcl,
+# budget_views.py): the pins' setup and hold arcs and its outputs' delays
+# are the partition's port budgets, the latest for setup (-max) and the
+# earliest for hold (-min).
 proc read_partition_views {} {
   global partition_masters corners corner_tag view_dir
   foreach partition $partition_masters {
     foreach corner $corners {
-      set view $view_dir/${partition}_[dict get $corner_tag $corner].lib
-      if {[file exists $view]} {
-        read_liberty -corner $corner $view
+      set view $view_dir/${partition}_[dict get $corner_tag $corner]
+      if {[file exists ${view}_budget_max.lib] && [file exists ${view}_budget_min.lib]} {
+        read_liberty -corner $corner -max ${view}_budget_max.lib
+        read_liberty -corner $corner -min ${view}_budget_min.lib
       } elseif {$::abstract_stage eq "built"} {
-        error "no timing view $view"
+        error "no budget views ${view}_budget_max.lib and _min.lib"
       } else {
-        puts "no timing view $view: paths through $partition are not timed"
+        puts "no budget views ${view}_budget_*.lib: paths through $partition are not timed"
       }
     }
   }

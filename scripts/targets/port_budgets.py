@@ -1,8 +1,8 @@
 import fnmatch
 import os
 import sys
-import tomllib
 
+import budget_table
 from target import cannot_run, check, finish, flat_figures, limits
 
 name = "port_budget_margin_ps"
@@ -10,50 +10,14 @@ folder = sys.argv[1] if len(sys.argv) > 1 else "build/flat_timing"
 rows, figures_path = flat_figures(name, folder)
 
 
-# budgets from each partition's sign-off configuration and its limits
-def load(path):
-    if not os.path.isfile(path):
-        cannot_run(name, "no configuration %s" % path)
-    with open(path, "rb") as stream:
-        return tomllib.load(stream)
-
-
 def budgets(partition, path):
-    config = load(path)
-    entries = {"clock": [], "port": []}
-    for part in ([load(config["include"])] if "include" in config else []) + [config]:
-        for table in entries:
-            entries[table] += part.get("timing", {}).get(table, [])
-    func = [entry for entry in entries["clock"]
-            if "func" in entry.get("modes", ["func"]) and fnmatch.fnmatchcase("clk", entry["name"])]
-    if not func or "period_ns" not in func[0] or "uncertainty_ns" not in func[0]:
-        cannot_run(name, "%s gives no period and uncertainty for clk in func" % path)
-    period = 1000 * func[0]["period_ns"]
-    hold_uncertainty, setup_uncertainty = [1000 * value for value in func[0]["uncertainty_ns"]]
-    ports = [entry for entry in entries["port"] if "func" in entry.get("modes", ["func"])]
-    # Ports that the configuration lists as inserted for scan carry data
-    # only in shift mode, at its 10 ns period, while the flat run times func
-    # mode alone: their paths through the scan flops' SI pins are set aside
-    # and named, not judged.
-    scan = []
-    for entry in config.get("inserted", []):
-        if "scan_en" in entry.get("hold", {}):
-            scan += entry.get("ports", [])
-    return period, setup_uncertainty, hold_uncertainty, ports, scan
+    # Scan ports carry data only in shift mode, while the flat run times
+    # func mode alone: their paths through the scan flops' SI pins are set
+    # aside and named, not judged.
+    return budget_table.budgets(path, lambda reason: cannot_run(name, reason))
 
 
-def bound(ports, pin, direction, period):
-    # The first entry that matches the pin and gives the key binds, as in
-    # sign-off's reading of [[timing.port]].
-    for entry in ports:
-        names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
-        if not any(fnmatch.fnmatchcase(pin, pattern) for pattern in names):
-            continue
-        if direction + "_ns" in entry:
-            return [1000 * value for value in entry[direction + "_ns"]]
-        if direction + "_pct" in entry:
-            return [period * value / 100 for value in entry[direction + "_pct"]]
-    return None
+bound = budget_table.bound
 
 
 configs = limits("port_budgets")["config"]
