@@ -422,6 +422,14 @@ The allocator's registered ports keep 40% in and 75% out (506 and 195 ps inside)
 
 These budgets must hold in all four bank placements, because the bank has one abstract and the four copies see different wire lengths at the top. ``scripts/targets/port_budgets.py`` reads them from each partition's sign-off configuration and judges every copy in flat timing.
 
+The top's flow times the partition pins against the same budgets. The timing view that the partition's database gives (``write_timing_model``) times the top against the partition's own paths, and those leave more than the budget: at ``write_data[339]`` the bank's view let the data arrive 64.7 ps after the bank's clock pin, where the 65% budget ends 84.4 ps before it, so a top that met the view missed the budget at the east banks by up to 140.8 ps (run budget-closure). The flow therefore reads budget views (flow/corsica_pb/budget_views.py), written from each view and the partition's sign-off configuration. With P the period, L the view's mean register arrival behind the clock pin (0 with the ideal clocks of placement) and U the setup and hold uncertainty:
+
+* an input with budget [earliest, latest] gets a setup arc of P - L - latest - U(setup) and a hold arc of L + earliest - U(hold), so that the top's checks, which add the top's uncertainty, end where the budget ends;
+* an output with external delays [min, max] leaves its clock pin at L + P - max - U(setup) in the view read for setup (``read_liberty -max``) and at L + U(hold) - min in the view read for hold (``-min``), the partition's own load dependence kept;
+* scan ports, the clock pin and the allocator's combinational loop arcs keep the view's own figures.
+
+The top's sign-off reads the partitions' own final views, and the budgets are judged in flat timing as above.
+
 Power grid and IR drop
 ----------------------
 

@@ -112,6 +112,6 @@ if {$built && $corner ne "typical"} {
 # counted from this mean arrival (budget_views.py), not against the paths
 # inside them: the flow's corners read these, sign-off the views above.
 if {$purpose ne "final" && $corner ne "typical"} {
-  exec python3 flow/corsica_pb/budget_views.py $level $views/${level}_$tag.lib $latency signoff/$level.toml \
+  exec /usr/bin/python3 flow/corsica_pb/budget_views.py $level $views/${level}_$tag.lib $latency signoff/$level.toml \
     $views/${level}_${tag}_budget_max.lib $views/${level}_${tag}_budget_min.lib >@ stdout 2>@ stderr
 }

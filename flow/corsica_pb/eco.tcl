@@ -18,7 +18,12 @@ proc eco_clear_around {pin_name} {
   if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
     error "eco: cannot split the pin name $pin_name"
   }
+  # The database keeps the netlist's escapes in the name; the router's
+  # message may or may not.
   set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [regsub -all {([][])} [string map {\\ {}} $inst_name] {\\\1}]]
+  }
   if {$inst eq "NULL"} {
     error "eco: no cell $inst_name for the router's pin $pin_name"
   }
@@ -69,7 +74,7 @@ proc detailed_route {args} {
     if {[llength $pins] == 0} {
       error "eco: DRT-1231 without a pin in the router's messages"
     }
-    set pin [string map {\\ {}} [lindex $pins end]]
+    set pin [lindex $pins end]
     if {$pin in $seen} {
       error "eco: no access point on $pin again after its neighbours' wires were removed"
     }

@@ -58,8 +58,12 @@ set alloc_west [expr {double([$alloc_box xMin]) / $units}]
 # west banks' read data is combined at their pins and the loop logic stands.
 set handles [strip_box handles 0 $handle_width]
 add_registers $handles {gen_ingress*handle_*}
+# Each lane's slot select copies stand with the slots, beside the muxes that
+# they drive: left free, lane 0's copies followed their common input to the
+# strip's middle, 100 to 150 um from their muxes, and the select took
+# 326 ps to reach its mux on the worst placed path (run budget-views).
 set slots [strip_box slots $handle_width [expr {$alloc_west - $west_free_width}]]
-add_registers $slots {gen_ingress*gen_slot*}
+add_registers $slots {gen_ingress*gen_slot* gen_ingress*gen_select*}
 
 # allocation loop against the allocator's west side
 # The ingress lane control, the egress holding buffers and the arbiter meet
