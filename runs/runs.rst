@@ -342,6 +342,26 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 0
      - 0 (router)
      - not measured
+   * - budget-views
+     - 18934e1 flow, bdefb16 ECO stage
+     - ``corsica_pb`` (budget-closure's top)
+     - sign-off FAIL (ECO retried once after DRT-1231)
+     - -55.9 (routed), -30.3 (ECO, extracted), -30.3 (sign-off)
+     - -1,444.5 (routed), -208.5 (ECO), -303.3 (sign-off)
+     - -41.3 (routed, FF), -0.6 (ECO, FF), -4.5 (sign-off, FF)
+     - 0
+     - 0 (router); DRC (319 windows) and LVS pass
+     - 5,262.2 (sign-off)
+   * - budget-views
+     - bdefb16
+     - ``corsica_pb``
+     - ECO (running at the record's commit)
+     - -11.8 (placed, budget views), -104.3 (CTS), -97.5 (GRT, three rounds), -120.3 (routed, extracted); flat routed -54.0
+     - -537.7 (placed), -32,744 (CTS), -3,153 (GRT), -32,813.9 (routed)
+     - +9.8 (CTS, FF), -27.5 (GRT, FF), -38.4 (routed, FF)
+     - 0
+     - 0 (router, detailed route)
+     - about 5,726 (CTS)
 
 Records of the runs that decided something:
 
@@ -368,5 +388,6 @@ Records of the runs that decided something:
 * ``freeze-signoff.rst``: every level rebuilt by ``make signoff`` from a clean checkout at RTL freeze, on the final outlines, and signed off
 * ``second-closure.rst``: the top timed against its built tree at placement, repaired with larger buffers and routed by resistance, its ECO stage rerouting only what changed, and the allocator repaired twice on its global routes
 * ``budget-closure.rst``: the bank's port budgets by interface and its sign-off on them, the slot select in copies, the top held to its partitions' input slew, and its ECO stage stopped by the router
+* ``budget-views.rst``: the top's flow timed against the partitions' port budgets, the slot selects held beside their muxes, the ECO stage's router retried after DRT-1231, and sign-off of the top on the current RTL
 
 The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the top's final database of second-closure, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
