@@ -18,7 +18,9 @@ The ECO stage of run budget-closure's top
 
 The router stopped as before on ``gen_ingress[0].u_ingress_lane.gen_slot[2].data_q[252]$_DFF_P_/SE``, about 9 minutes into the stage. The retry removed the wires of 91 nets on the 36 cells around it, and the router's second attempt ran to the end in 33.7 minutes with 0 violations (stage 2,513 s). Extracted: routed -55.9 ps at SS (TNS -1,444.5 ps), hold -45.7 ps SS and -41.3 ps FF; after the ECO stage -30.3 ps (TNS -208.5 ps), hold +16.6 ps SS and -0.6 ps FF. The final stage took 1,104 s.
 
-Its sign-off (``signoff run signoff/corsica_pb.toml`` in the scratch checkout): SIGNOFF FAIL. Setup -30.3 ps at SS on 28 endpoints (0.303 ns in all; ``gen_ingress[0]``'s select copy into ``u_bank3/write_data[49]``), where second-closure had -58.3 ps on 51; hold -4.5 ps at FF on one endpoint (``s_axi_araddr[7]`` into ``u_register_block.read_word[5]``); 6 slews over 320 ps at SS (7 in second-closure); clock port skew 71.3 ps at SS against 44.5 ps (``u_read_combine.read_valid_q[0]``) and clock slew 65.8 ps at TT on one pin; IR drop 4.24% and 3.72% as before; the allocator's verdict. DRC (319 windows), LVS, routing, crossings, exceptions and the bench pass. The checks size, equiv and gatesim stopped on a missing synthesized netlist, which the scratch folder lacked; they were run again with it (below). The lock check did not apply in the scratch folder.
+Its sign-off (``signoff run signoff/corsica_pb.toml`` in the scratch checkout): SIGNOFF FAIL. Setup -30.3 ps at SS on 28 endpoints (0.303 ns in all; ``gen_ingress[0]``'s select copy into ``u_bank3/write_data[49]``), where second-closure had -58.3 ps on 51; hold -4.5 ps at FF on one endpoint (``s_axi_araddr[7]`` into ``u_register_block.read_word[5]``); 6 slews over 320 ps at SS (7 in second-closure); clock port skew 71.3 ps at SS against 44.5 ps (``u_read_combine.read_valid_q[0]``) and clock slew 65.8 ps at TT on one pin; IR drop 4.24% and 3.72% as before; the allocator's verdict. DRC (319 windows), LVS, routing, crossings, exceptions and the bench pass. The checks size, equiv and gatesim stopped on a missing synthesized netlist, which the scratch folder lacked; they were run again with it. The lock check did not apply in the scratch folder.
+
+Run again with the top's synthesized netlist of this commit's flow (the same 15,521 cells), size and equiv pass and gatesim fails: all 12 tests of the synthesized netlist stop at 3 ns on the bank's check "read and write on sub-bank 0", from random initial state (seed 1), while the 12 tests of the final netlist pass. The check is armed by the first cycle of reset that the bank's reset register sees, and from random state the top's two-stage reset synchronizer can pass a short low pulse before the real reset arrives, while the top's registers are still random. In run second-closure the same gate simulations passed (24 of 24) on the earlier RTL, whose registers drew other random values. A guard that waits for four consecutive cycles of reset, the shortest that the interface allows, passed the bench and all 24 gate simulations in a trial (``signoff run --only gatesim,bench`` in the scratch checkout). It was not kept: it changes the bank's synthesized netlist (ABC maps a few cones differently, 6,954 cells against 6,956), which would rebuild the bank and the top, so it waits for the bank's next rebuild. The allocator's checks use the same first-reset guard.
 
 Flat timing on that top's final netlist and extraction, with the partitions' sign-off netlists and parasitics (``scripts/flat_timing.tcl``, ``scripts/targets/port_budgets.py``, a probe outside the build folder): the budgets miss at every copy, ``u_bank0`` by 8.8 ps (write data early at FF), ``u_bank1`` by 127.7 ps and ``u_bank3`` by 138.3 ps (write data late at SS), ``u_bank2`` by 3.3 ps (write enable late at SS) and ``u_alloc`` by 74.8 ps (``rst_n`` late at SS, 430.4 ps after its mean against 40%). The latest ``clk`` register is at 615.0 ps and the flop skew across the hierarchy is 131.8 ps. The top's registers sit at 482.9 ps at SS, the banks' at 484.7 to 489.6 ps and the allocator's at 517.5 ps.
 
@@ -40,7 +42,7 @@ The top timed against the budgets
    * - detailed route
      - 3,446 s; 0 violations
    * - ECO
-     - routed -120.3 ps (TNS -32,813.9 ps) against the budget views, hold -46.2 ps SS and -38.4 ps FF (extracted); 2,628 new or resized cells, 1,124 routed nets with new pins, 5,113 nets to route again
+     - routed -120.3 ps (TNS -32,813.9 ps) against the budget views, hold -46.2 ps SS and -38.4 ps FF (extracted); 2,628 new or resized cells, 1,124 routed nets with new pins, 5,113 nets to route again. The router stopped with DRT-1231 on ``read_data[388]$_DFF_P_/D`` in its third pass, about 45 minutes in, where run budget-closure's top had stopped in its first; the retry removed the wires of 47 nets on 25 cells around it and started the router afresh. That second attempt did not converge: 49,426, 9,777, 8,195, 6,008, 5,573, 5,399, 5,197 and 5,113 violations after its first eight passes (the top's detailed route had gone from 17,703 to 0 in seven), and it was stopped after 107 minutes, so this top has no final database, GDS or sign-off. The stage had 2,628 new or resized cells to place among kept routes, against 427 in run budget-closure: its repair resized 2,599 cells (1,363 of them to another threshold voltage) against 902 setup endpoints, and inserted 375 slew buffers and 395 hold buffers
 
 Flat timing on the routed database (before the ECO stage; the routed netlist with its extraction, the partitions' sign-off netlists and parasitics, a probe outside the build folder): the budgets hold at ``u_bank0`` (+6.5 ps, write data early at FF) and ``u_bank2`` (+28.1 ps), and miss at ``u_bank1`` by 75.9 ps and ``u_bank3`` by 86.4 ps (write data late at SS) and at ``u_alloc`` by 29.1 ps (``free_count[32]`` output hold at SS, a path that the ECO stage's hold repair reads). Against run budget-closure's finished top (-8.8, -127.7, -3.3, -138.3 and -74.8 ps) every copy gained. The latest ``clk`` register is at 601.4 ps and the flop skew 115.1 ps (615.0 and 131.8 ps). The whole flat design reads -54.0 ps at SS: lane 0's select copy clocks at 594.4 ps, and the ``u_bank3`` input register that captures it at 451.6 ps, behind the bank's hold buffer (197.3 ps with the wire to it); the write data take 321 ps over four ``BUFx12f`` from the mux to the bank's pin::
 
@@ -51,3 +53,11 @@ Flat timing on the routed database (before the ECO stage; the routed netlist wit
     1349.7 v u_bank3/gen_subbank[0].u_ram_high.write_data[74]$_DFF_P_/D   -54.0 ps slack
 
 Each lane writes the sub-banks of its own number in every bank, and the bank puts each sub-bank's write data pins at the x of its macros. Sub-bank 0's pins stand at x = 1 to 17 um in the west banks (R0, MX) and, mirrored, at 409 to 425 um in the east banks (MY, R180); sub-banks 1 to 3 at 78 to 130 um and 296 to 348 um. The lanes' slot registers stand at the strip's west end (x = 12 to 92 um), so lane 0's write data span about 410 um of the die, and its path into ``u_bank3`` is the worst of the flat design. What the budgets still lack at the east banks is about this wire and the select copies' late clock.
+
+What the next pass needs
+------------------------
+
+* The east banks' write data: clock the slot and select registers earlier on the top's tree than the banks' input registers (they clock up to 143 ps later now), with hold repair on the west banks' paths, which keep 41 to 47 ps of setup at SS; and a shorter path for lane 0 to the east banks' sub-bank 0, whose pins stand about 410 um from the lane.
+* The ECO stage on the top timed against the budgets: 2,628 changed cells did not fit among the kept routes. Reach the routed stage with less to repair, or route every net again there (103 minutes in run freeze-signoff).
+* The budgets' hold arcs ask the top's data to reach each bank no earlier than its register mean, and the top's registers to hold a partition's outputs against an output that may change at the mean plus the hold uncertainty; the banks' outputs in fact change no earlier than 49.6 ps after their mean at FF (the bank's final view). A hold budget that credits that would save many of the 5,057 hold buffers at the tree.
+* The bank's check guard (above), with the bank's next rebuild.

@@ -355,7 +355,7 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
    * - budget-views
      - bdefb16
      - ``corsica_pb``
-     - ECO (running at the record's commit)
+     - ECO (router stopped by hand, not converging: 5,113 violations after 8 passes)
      - -11.8 (placed, budget views), -104.3 (CTS), -97.5 (GRT, three rounds), -120.3 (routed, extracted); flat routed -54.0
      - -537.7 (placed), -32,744 (CTS), -3,153 (GRT), -32,813.9 (routed)
      - +9.8 (CTS, FF), -27.5 (GRT, FF), -38.4 (routed, FF)
@@ -390,4 +390,4 @@ Records of the runs that decided something:
 * ``budget-closure.rst``: the bank's port budgets by interface and its sign-off on them, the slot select in copies, the top held to its partitions' input slew, and its ECO stage stopped by the router
 * ``budget-views.rst``: the top's flow timed against the partitions' port budgets, the slot selects held beside their muxes, the ECO stage's router retried after DRT-1231, and sign-off of the top on the current RTL
 
-The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the top's final database of second-closure, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
+The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the final database of run budget-closure's top, finished in run budget-views, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
