@@ -347,7 +347,8 @@ read_constraints
 estimate_parasitics -placement
 
 # timing repair
-repair_timing -setup -repair_tns 100
+# Setup repair keeps every buffer, as at placement (place.tcl).
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold $inst 1

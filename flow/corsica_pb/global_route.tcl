@@ -46,9 +46,8 @@ if {![regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $message
 
 # repair on the routes' parasitics
 # The nets that cross the die need repeaters spaced for their routed length,
-# which placement only estimated. Hold is left to the extracted routes of
-# the ECO stage. The repaired and moved cells are routed incrementally, in
-# two rounds: on the allocator, the first round's incremental route took
+# which placement only estimated. The repaired and moved cells are routed
+# incrementally, in two rounds: on the allocator, the first round's incremental route took
 # the worst path from -16.3 to -111.3 ps and the second brought it back to
 # -19.7 ps (run freeze-signoff's database). A setup margin made the
 # allocator's second round worse (-167.3 ps), so none is kept.
@@ -67,7 +66,16 @@ foreach round {1 2 3} {
   estimate_parasitics -global_routing
   repair_design
   if {$round < 3} {
-    repair_timing -setup -repair_tns 100 -setup_margin 30
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin 30
+  }
+  # Hold is repaired here too, so that the ECO stage's router has fewer new
+  # cells among kept routes: in run write-repeaters the top's global route
+  # read -26.7 ps of hold at FF, and the ECO stage's 164 hold buffers were
+  # among the 1,667 changed cells on which its router did not converge.
+  if {$round == 2} {
+    if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+      puts "hold repair stopped: $message"
+    }
   }
   file delete $repair_report
   global_route -start_incremental -allow_congestion

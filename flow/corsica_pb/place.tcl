@@ -54,12 +54,29 @@ detailed_placement -max_displacement $reach
 
 # write commands
 source flow/$level/repeaters.tcl
+set chained {}
+foreach {banks pattern} $repeated_pins {
+  lappend chained {*}[chain_buffers $banks $pattern]
+}
+set chained [lsort -unique $chained]
+set before [llength [$block getInsts]]
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+puts "repair buffers taken off the repeated nets: [expr {$before - [llength [$block getInsts]]}] of [llength $chained]"
 set repeated_nets {}
 foreach {banks pattern} $repeated_pins {
   lappend repeated_nets {*}[bank_input_nets $banks $pattern]
 }
 set repeaters [split_long_wires [lsort -unique $repeated_nets] $repeater_span $repeater_cell]
 puts "write data repeaters: $repeaters"
+detailed_placement -max_displacement $reach
+# The repair buffers that were taken off also fed the west banks' branches
+# of the same nets: 222 of their pins were over the 100 ps slew limit after
+# the repeaters went in. Repair buffers them again; it leaves the repeaters
+# as they are.
+estimate_parasitics -placement
+repair_design
 detailed_placement -max_displacement $reach
 
 # port buffers
@@ -106,7 +123,13 @@ detailed_placement -max_displacement $reach
 
 # setup repair
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+# The top's setup repair keeps every buffer, here and at the later stages:
+# on run write-repeaters' routed top, 136 of the 1,454 write repeaters had
+# been taken out by the setup repair of placement and the tree, which left
+# single stages of up to 251 um with 384 to 410 ps of slew at the next
+# repeater. Marking the repeaters dont_touch instead stops the electrical
+# repair, which cannot buffer a net in front of them (RSZ-3006).
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement -max_displacement $reach
 check_placement -verbose
 estimate_parasitics -placement

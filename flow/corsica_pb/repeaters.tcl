@@ -6,21 +6,23 @@
 # 151 and 173 um (147.7 and 212.1 ps at SS, a BUFx6f or BUFx24 driving the
 # whole span), with the channel rows beside the allocator at 8 to 20% of
 # their area. Each net between a lane's mux and an east bank's write data
-# pin, and each net of a write command (below), gets strong repeaters wherever a driver and its farthest loads lie
-# more than repeater_span apart, at even steps toward those loads. At 70 um
-# this took 4,252 repeaters on run budget-views' placement, about a fifth of
-# the top's cell area; counted along the strip alone at 90 um it took 1,660
-# and left whole a stage with a large vertical share (228 ps, a BUFx16f
-# driving 47 fF of wire). A point
-# over a partition moves to the nearest edge of the partition, into the
-# strip or a channel row.
+# pin, and each net of a write command (below), gets strong repeaters
+# wherever a driver and its farthest loads lie more than repeater_span
+# apart, at even steps toward those loads. A point over a partition moves
+# to the nearest edge of the partition, into the strip or a channel row.
+# The span is set by the banks' 100 ps slew limit at their pins, on the
+# routed top of run write-repeaters (120 um): a BUFx6f over 126 um of M7
+# gave 167.6 ps at an east bank's pin, nearly all of it in the wire, whose
+# share grows with the square of its length; at 80 um that share is about
+# 40% of it. At 70 um the rule took 4,252 repeaters on run budget-views'
+# placement, at 120 um 1,454 on run write-repeaters'.
 # The write enables take the same repeaters: they run from the allocator's
 # write commands through the top's sub-bank decode to every bank, and at
 # the clock tree stage of the first placement with the write data
 # repeaters, a decoded enable crossed 150 um to an east bank in one stage
 # (111.9 ps at SS), the worst path against the budgets (-109.7 ps).
 set repeated_pins {{u_bank1 u_bank3} write_* {u_bank0 u_bank2} write_enable*}
-set repeater_span 120.0
+set repeater_span 80.0
 set repeater_cell BUFx12f_ASAP7_75t_$primary_suffix
 
 proc partition_boxes {} {
@@ -86,6 +88,57 @@ proc bank_input_nets {banks pattern} {
     }
   }
   return [dict values $nets]
+}
+
+# buffers on the nets from the banks' pins that match pattern, back to the
+# first driver that is not a buffer
+# Placement's electrical repair buffers these nets before the repeaters go
+# in, and the repeaters then split the stages between its buffers: on the
+# global route of run repeater-span (80 um spans), lane 0's write data took
+# eight BUFx12f from its mux to an east bank (358.8 ps from the mux's
+# inverter to the pin), a repeater between each pair of repair buffers. The chains are taken back to their drivers
+# first, so that the repeaters alone space them.
+proc chain_buffers {banks pattern} {
+  global block
+  set buffers [dict create]
+  foreach bank $banks {
+    set inst [$block findInst $bank]
+    if {$inst eq "NULL"} {
+      error "repeaters: no instance $bank"
+    }
+    foreach iterm [$inst getITerms] {
+      if {![string match $pattern [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver $candidate
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        set driver_inst [$driver getInst]
+        if {![regexp {^BUF} [[$driver_inst getMaster] getName]] || [dict exists $buffers [$driver_inst getName]]} {
+          break
+        }
+        dict set buffers [$driver_inst getName] 1
+        set net [[$driver_inst findITerm A] getNet]
+      }
+    }
+  }
+  set instances {}
+  foreach name [dict keys $buffers] {
+    set instance [sta::find_instance $name]
+    if {$instance eq "NULL" || $instance eq ""} {
+      error "repeaters: no instance $name"
+    }
+    lappend instances $instance
+  }
+  return $instances
 }
 
 proc split_long_wires {nets span master} {
