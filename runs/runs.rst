@@ -372,6 +372,46 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 0
      - 0 (router, detailed route)
      - 5,930.9 (CTS)
+   * - repeater-span
+     - scratch on 7125165
+     - ``corsica_pb``
+     - global route (trial, stopped as its detailed route began)
+     - -13.1 (placed), -125.7 (CTS), -78.3 (GRT)
+     - -67.2 (placed), -14,891 (CTS), -1,183.7 (GRT)
+     - +1.7 (CTS, FF), -4.4 (GRT, FF)
+     - 0
+     - not run
+     - 6,476.5 (CTS)
+   * - repeater-chains
+     - d4c1d57
+     - ``corsica_pb``
+     - sign-off (FAIL on slack; the remaining checks in its record)
+     - -10.4 (placed), -102.2 (CTS), -55.0 (GRT), -75.3 (routed, extracted), -75.6 (after ECO, extracted); flat, routed: ``u_bank1`` -35.0 and ``u_bank3`` -29.2 late on ``write_enable[1]``
+     - -13.2 (placed), -10,536 (CTS), -356.9 (GRT), -612.9 (routed), -590.8 (after ECO)
+     - +1.2 (CTS, FF), -3.9 (GRT, FF), -12.1 (routed, FF), -13.0 (after ECO, SS) and -8.4 (FF)
+     - 0
+     - 0 (detailed route), 0 (ECO)
+     - 6,413.2 (CTS)
+   * - first-repeater
+     - scratch on d4c1d57
+     - ``corsica_pb``
+     - global route (trial, stopped in its detailed route)
+     - -14.3 (placed), -90.0 (CTS), -40.6 (GRT)
+     - -25.3 (placed), -17,565 (CTS), -750.4 (GRT)
+     - +9.8 (CTS, FF), -3.9 (GRT, FF)
+     - 0
+     - not run
+     - 6,734.8 (CTS)
+   * - enable-span
+     - scratch on d4c1d57
+     - ``corsica_pb``
+     - global route (trial; its detailed route left running)
+     - -14.3 (placed), -89.1 (CTS), -46.5 (GRT)
+     - -35.8 (placed), -48,144 (CTS), -2,087.5 (GRT)
+     - +9.9 (CTS, FF), -5.1 (GRT, FF)
+     - 0
+     - not run
+     - 6,619.9 (CTS)
 
 Records of the runs that decided something:
 
@@ -400,5 +440,6 @@ Records of the runs that decided something:
 * ``budget-closure.rst``: the bank's port budgets by interface and its sign-off on them, the slot select in copies, the top held to its partitions' input slew, and its ECO stage stopped by the router
 * ``budget-views.rst``: the top's flow timed against the partitions' port budgets, the slot selects held beside their muxes, the ECO stage's router retried after DRT-1231, and sign-off of the top on the current RTL
 * ``write-repeaters.rst``: the top's write commands repeated across the strip and its slot registers sized up, with trials on the top's clock tree that were not kept
+* ``repeater-chains.rst``: the write commands' repeater chains rebuilt from their drivers at 80 um, the top's setup repair keeping its buffers, hold repaired at the global route, and the top's first ECO stage on the budgets that converged; trials on the first repeater and the enables' span
 
-The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the final database of run budget-closure's top, finished in run budget-views, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
+The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the final database of run repeater-chains' top, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
