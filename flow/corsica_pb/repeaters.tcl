@@ -53,11 +53,12 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# nets from the banks' pins that match pattern back through buffers and
-# inverters to the first other driver
-proc bank_input_nets {banks pattern} {
+# The nets from the banks' pins that match pattern, back through the cells
+# whose master matches through to the first other driver, and those cells.
+proc walk_back {banks pattern through} {
   global block
   set nets [dict create]
+  set cells [dict create]
   foreach bank $banks {
     set inst [$block findInst $bank]
     if {$inst eq "NULL"} {
@@ -80,14 +81,21 @@ proc bank_input_nets {banks pattern} {
           break
         }
         set driver_inst [$driver getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$driver_inst getMaster] getName]]} {
+        if {![regexp $through [[$driver_inst getMaster] getName]]} {
           break
         }
+        dict set cells [$driver_inst getName] 1
         set net [[$driver_inst findITerm A] getNet]
       }
     }
   }
-  return [dict values $nets]
+  return [list [dict values $nets] [dict keys $cells]]
+}
+
+# nets from the banks' pins that match pattern back through buffers and
+# inverters to the first other driver
+proc bank_input_nets {banks pattern} {
+  return [lindex [walk_back $banks $pattern {^(BUF|INV|HB)}] 0]
 }
 
 # buffers on the nets from the banks' pins that match pattern, back to the
@@ -96,42 +104,12 @@ proc bank_input_nets {banks pattern} {
 # in, and the repeaters then split the stages between its buffers: on the
 # global route of run repeater-span (80 um spans), lane 0's write data took
 # eight BUFx12f from its mux to an east bank (358.8 ps from the mux's
-# inverter to the pin), a repeater between each pair of repair buffers. The chains are taken back to their drivers
-# first, so that the repeaters alone space them.
+# inverter to the pin), a repeater between each pair of repair buffers. The
+# chains are taken back to their drivers first, so that the repeaters alone
+# space them.
 proc chain_buffers {banks pattern} {
-  global block
-  set buffers [dict create]
-  foreach bank $banks {
-    set inst [$block findInst $bank]
-    if {$inst eq "NULL"} {
-      error "repeaters: no instance $bank"
-    }
-    foreach iterm [$inst getITerms] {
-      if {![string match $pattern [[$iterm getMTerm] getName]]} {
-        continue
-      }
-      set net [$iterm getNet]
-      while {$net ne "NULL"} {
-        set driver ""
-        foreach candidate [$net getITerms] {
-          if {[$candidate isOutputSignal]} {
-            set driver $candidate
-          }
-        }
-        if {$driver eq ""} {
-          break
-        }
-        set driver_inst [$driver getInst]
-        if {![regexp {^BUF} [[$driver_inst getMaster] getName]] || [dict exists $buffers [$driver_inst getName]]} {
-          break
-        }
-        dict set buffers [$driver_inst getName] 1
-        set net [[$driver_inst findITerm A] getNet]
-      }
-    }
-  }
   set instances {}
-  foreach name [dict keys $buffers] {
+  foreach name [lindex [walk_back $banks $pattern {^BUF}] 1] {
     set instance [sta::find_instance $name]
     if {$instance eq "NULL" || $instance eq ""} {
       error "repeaters: no instance $name"
