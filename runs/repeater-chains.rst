@@ -43,7 +43,7 @@ Results
    * - final
      - 2,443 s; no antenna net, 0 router violations after the antenna pass, 1,033,179 fill cells; extracted: -75.6 ps (TNS -593.4 ps), hold -13.0 ps SS and -8.4 ps FF (TNS -20.8 and -57.6 ps). The final database is drawn in ``runs/corsica_pb_final.png``.
    * - sign-off
-     - ``signoff run`` at 8 threads, in the scratch checkout. When this record was written it had passed size, structure, design, bench, crossings, coverage, equiv, placement, rtl, mutants, grid, parasitics, corners, power, exceptions, constrained, sdc, macros, LVS and routing, and failed slack: setup -37.5 ps at SS on 25 of 15,209 endpoints (0.225 ns in all; ``u_alloc/request[3]`` from ``ingress_valid[3]``, then lane 3's slot register ``data_q[32]`` at -28.5 ps and egress lane 2's ``head_code_q`` at -14.2 ps), hold -3.8 ps at FF on 6 endpoints and -1.5 ps at TT on one (the register block's AXI inputs). Sign-off times the partitions by their own views, not by the budget views, and sees the allocator's ``request[3]`` late, as flat timing does; the east banks' write enables are not among its misses.
+     - ``signoff run`` at 8 threads, in the scratch checkout: SIGNOFF FAIL, 22 checks passed (among them bench, mutants, equiv, LVS, DRC, routing, constrained, sdc and exceptions), failed slack, levels and record, and open (listed misses) gatesim, IR, clocks and electrical. Slack: setup -37.5 ps at SS on 25 of 15,209 endpoints (0.225 ns in all; ``u_alloc/request[3]`` from ``ingress_valid[3]``, then lane 3's slot register ``data_q[32]`` at -28.5 ps and egress lane 2's ``head_code_q`` at -14.2 ps), hold -3.8 ps at FF on 6 endpoints and -1.5 ps at TT on one (the register block's AXI inputs). Sign-off times the partitions by their own views, not by the budget views, and sees the allocator's ``request[3]`` late, as flat timing does; the east banks' write enables are not among its misses. Electrical: 3 pins over 320 ps at SS (``_14929_/A`` at 332.3 ps). Clocks: port skew 51.3 ps at SS against 44.5 ps (237 of 4,382 port registers; a slot register of lane 3 at 538.5 ps against a mean of 487.2 ps), clock slew 71.3 ps at TT on 4 pins (``u_register_block.read_word[5]``). IR drop 2.13% on VDD and 2.39% on VSS, at the top's own cells; levels and the recorded power (49.9 mW against 335.1 mW) failed because the scratch checkout held no sign-off runs of the partitions, so their power is missing from both figures. With the partitions' runs linked in, ``signoff run --only levels`` reads the bank as passing and the allocator as open (its FAIL, listed), as before. The record also differs in cell area (6,478.1 against 4,596.1 um2), setup slack and wire length, recorded from run second-closure; they were not renewed, since that needs a full run with the partitions' runs in place. Gate simulation of the synthesized netlist stops on the bank's check, as before.
 
 A probe of the routed database on the ECO stage's extraction counts 48 pins over their slew limits (write-repeaters: 243). The worst are the inputs of repair buffers on the west banks' branches (up to 418.0 ps against 320 ps), 12 of them driven by the muxes' ``INVx4``, which in this run also drive the first 80 um span of their chains; the worst bank pins read 115.0 ps (``u_bank2/write_data[914]``) against 100 ps.
 

@@ -385,7 +385,7 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
    * - repeater-chains
      - d4c1d57
      - ``corsica_pb``
-     - sign-off (FAIL on slack; the remaining checks in its record)
+     - sign-off (SIGNOFF FAIL: slack, levels and record, with gatesim, IR, clocks and electrical open)
      - -10.4 (placed), -102.2 (CTS), -55.0 (GRT), -75.3 (routed, extracted), -75.6 (after ECO, extracted); flat, routed: ``u_bank1`` -35.0 and ``u_bank3`` -29.2 late on ``write_enable[1]``
      - -13.2 (placed), -10,536 (CTS), -356.9 (GRT), -612.9 (routed), -590.8 (after ECO)
      - +1.2 (CTS, FF), -3.9 (GRT, FF), -12.1 (routed, FF), -13.0 (after ECO, SS) and -8.4 (FF)
