@@ -294,7 +294,7 @@ The bank's signal pins lie on its strip-facing edge, on the 130 um nearest its o
 
 The four banks stand in a 2x2 arrangement around a horizontal center strip 122.18 um high, with a plain channel of 9.990 um between the west and east columns, so the die is 2 x 207.990 + 9.990 = 425.970 um wide and 2 x 123.12 + 122.18 = 368.42 um high. A mirrored bank puts the pin at x from its west edge at D - x on the die, so the die's width D must be 18 nm more than a multiple of 36 nm for the pins of the east banks to land on the top's M3 tracks, and every bank's origin is a multiple of 36 nm. The strip holds the 90.18 um allocator with 16 um channel rows above and below it, sized below. The allocator's origin is rounded down to a whole number of the top's 48 nm M4 and M5 track pitches (134.976, 139.104 um), so that its edge pins, which lie on its own tracks, lie on the top's too: from the centered origin, 9 nm off in x and 4 nm in y, the detailed router found no access to 194 of its pins (runs, top-route). The gap between the banks' pin zones is 425.970 - 2 x 130 = 166 um, which takes the 156 um allocator. ``u_bank0`` (northwest) is placed R0, ``u_bank1`` (northeast) MY, ``u_bank2`` (southwest) MX and ``u_bank3`` (southeast) R180, so that every bank faces the strip and no bank pin lies over the allocator.
 
-The strip carries the data from west to east. The west end holds the ingress lane registers, FIFOs and handle registers. The allocator sits at the center, between the banks' pin zones. The egress holding buffers and the arbiter sit against its west side, beside the ingress lane control. The east end holds the read combine, the output registers and the register block. The read data of the two west banks is combined in the strip at their pins before it goes east, and likewise for the east banks, which leaves about 2,300 nets across the allocator's span. The top carries them on M6 over the allocator, in the channel rows beside it and on M6 over the banks, with repeaters in the strip. Each lane's write data run the other way, from its slot mux at the west end to all four banks, the east banks' pins 300 to 410 um away. Electrical repair spaces repeaters for slew alone and had left single stages of 151 and 173 um across the allocator's span (147.7 and 212.1 ps at SS, run budget-views), so the top's placement takes the repair buffers off every net between a lane's mux and an east bank's write data or address pin, and off every net of a bank's write enables, which cross from the allocator through the top's sub-bank decode, and then puts a ``BUFx12f`` at least every 80 um of Manhattan distance on them (flow/corsica_pb/repeaters.tcl); where the allocator lies between, the repeaters stand in the channel rows. The span is set by the banks' 100 ps slew limit at their pins: at 120 um (run write-repeaters) a routed hop of 126 um gave 167.6 ps there, nearly all of it in the wire. The repair buffers come off first because the repeaters otherwise split the stages between them, which gave eight stages from a mux to an east bank (run repeater-span). The top's setup repair keeps every buffer (``-skip_buffer_removal``), since it had taken out 136 of the 1,454 repeaters of run write-repeaters and left stages of up to 251 um. With these, placement leaves one pin over its slew limit instead of 445, and 5,412 repeaters stand in place of 5,291 repair buffers (run repeater-chains). The slot registers that feed the muxes are one size up from the scan swap's ``SDFHx1`` (``SDFHx2``, 4% more area each): as ``SDFHx1`` they took 106 ps from clock to output on those paths, against 55 ps for the select copies beside them. The read combine keeps each pair's word as a net of its own, since synthesis otherwise merges the four banks' bits into one gate beside the output registers.
+The strip carries the data from west to east. The west end holds the ingress lane registers, FIFOs and handle registers. The allocator sits at the center, between the banks' pin zones. The egress holding buffers and the arbiter sit against its west side, beside the ingress lane control. The east end holds the read combine, the output registers and the register block. The read data of the two west banks is combined in the strip at their pins before it goes east, and likewise for the east banks, which leaves about 2,300 nets across the allocator's span. The top carries them on M6 over the allocator, in the channel rows beside it and on M6 over the banks, with repeaters in the strip. Each lane's write data run the other way, from its slot mux at the west end to all four banks, the east banks' pins 300 to 410 um away. Electrical repair spaces repeaters for slew alone and had left single stages of 151 and 173 um across the allocator's span (147.7 and 212.1 ps at SS, run budget-views), so the top's placement takes the repair buffers off every net between a lane's mux and an east bank's write data or address pin, and off every net of a bank's write enables, which cross from the allocator through the top's sub-bank decode, and then puts a ``BUFx12f`` at least every 80 um of Manhattan distance on the write data and addresses and every 120 um on the write enables, with the first repeater of a chain at its gate where the chain starts at logic (flow/corsica_pb/repeaters.tcl); where the allocator lies between, the repeaters stand in the channel rows. The span is set by the banks' 100 ps slew limit at their pins: at 120 um (run write-repeaters) a routed hop of 126 um gave 167.6 ps there, nearly all of it in the wire. The repair buffers come off first because the repeaters otherwise split the stages between them, which gave eight stages from a mux to an east bank (run repeater-span). The top's setup repair keeps every buffer (``-skip_buffer_removal``), since it had taken out 136 of the 1,454 repeaters of run write-repeaters and left stages of up to 251 um. The write enables leave the top 153 ps between the allocator's and the banks' budgets, 70 ps of which go to the sub-bank decode, so they take the longer span and fewer stages: at 80 um their paths read -55.0 ps at the global route (run repeater-chains), with the first repeater at the decode -40.6 ps (run first-repeater), and with that and 120 um -32.7 ps; routed, flat timing then holds the east banks' late budgets (+5.2 and +8.7 ps, run enable-span, against -35.0 and -29.2 ps in run repeater-chains). With these, placement leaves one pin over its slew limit instead of 445, and 5,412 repeaters stand in place of 5,291 repair buffers (run repeater-chains). The slot registers that feed the muxes are one size up from the scan swap's ``SDFHx1`` (``SDFHx2``, 4% more area each): as ``SDFHx1`` they took 106 ps from clock to output on those paths, against 55 ps for the select copies beside them. The read combine keeps each pair's word as a net of its own, since synthesis otherwise merges the four banks' bits into one gate beside the output registers.
 
 Beside the allocator the top has about 1,890 west-east tracks after the global router's adjustments: 1,209 of M6 over the allocator (86 um high in run top-read-combine), and about 49 a micron of M2, M4 and M6 in the channel rows. The measured crossing is 2,266 nets at the die's center line (runs, top-read-combine), so channel rows of 7 um left the router to detour the rest over the banks, which cost up to 1 ns at the global route. At about 85% use of the tracks the channel rows need about 30 um together, so each is 16 um high. With them ten rounds of the top's global route leave an overflow of 54 instead of 1,141, and little of the traffic leaves the strip (M7 at 5.6% use). The rows hold the top's repeaters and loop logic and are meant as part of the strip. The channel target script (scripts/targets/channels.py) counts them as plain channels, so it fails on them at 16 um against its 10 um limit. That stays a listed miss until it is settled whether rows that hold logic count as plain channels.
 

@@ -55,7 +55,7 @@ detailed_placement -max_displacement $reach
 # write commands
 source flow/$level/repeaters.tcl
 set chained {}
-foreach {banks pattern} $repeated_pins {
+foreach {banks pattern span} $repeated_pins {
   lappend chained {*}[chain_buffers $banks $pattern]
 }
 set chained [lsort -unique $chained]
@@ -64,11 +64,10 @@ if {[llength $chained]} {
   remove_buffers {*}$chained
 }
 puts "repair buffers taken off the repeated nets: [expr {$before - [llength [$block getInsts]]}] of [llength $chained]"
-set repeated_nets {}
-foreach {banks pattern} $repeated_pins {
-  lappend repeated_nets {*}[bank_input_nets $banks $pattern]
+set repeaters 0
+foreach {banks pattern span} $repeated_pins {
+  incr repeaters [split_long_wires [bank_input_nets $banks $pattern] $span $repeater_cell]
 }
-set repeaters [split_long_wires [lsort -unique $repeated_nets] $repeater_span $repeater_cell]
 puts "write data repeaters: $repeaters"
 detailed_placement -max_displacement $reach
 # The repair buffers that were taken off also fed the west banks' branches

@@ -7,7 +7,7 @@
 # whole span), with the channel rows beside the allocator at 8 to 20% of
 # their area. Each net between a lane's mux and an east bank's write data
 # pin, and each net of a write command (below), gets strong repeaters
-# wherever a driver and its farthest loads lie more than repeater_span
+# wherever a driver and its farthest loads lie more than the span
 # apart, at even steps toward those loads. A point over a partition moves
 # to the nearest edge of the partition, into the strip or a channel row.
 # The span is set by the banks' 100 ps slew limit at their pins, on the
@@ -21,8 +21,20 @@
 # the clock tree stage of the first placement with the write data
 # repeaters, a decoded enable crossed 150 um to an east bank in one stage
 # (111.9 ps at SS), the worst path against the budgets (-109.7 ps).
-set repeated_pins {{u_bank1 u_bank3} write_* {u_bank0 u_bank2} write_enable*}
-set repeater_span 80.0
+# The write enables keep 120 um: they carry the allocator's write commands
+# through the top's sub-bank decode, which leaves them the least time. At
+# 80 um their paths read -55.0 ps at the global route (run
+# repeater-chains) and -40.6 ps with the first repeater at the decode (run
+# first-repeater); at 120 um with that repeater they read -32.7 ps there,
+# and routed, flat timing holds the east banks' late budgets (+5.2 and
+# +8.7 ps, run enable-span). No enable pin was among the worst routed
+# slews of run write-repeaters (120 um).
+# banks, pins, span (um)
+set repeated_pins {
+  {u_bank1 u_bank3} write_data* 80.0
+  {u_bank1 u_bank3} write_address* 80.0
+  {u_bank0 u_bank1 u_bank2 u_bank3} write_enable* 120.0
+}
 set repeater_cell BUFx12f_ASAP7_75t_$primary_suffix
 
 proc partition_boxes {} {
@@ -160,6 +172,14 @@ proc split_long_wires {nets span master} {
     set distance [expr {abs($far_x - $dx) + abs($far_y - $dy)}]
     set steps [expr {int(ceil($distance / double($limit)))}]
     set fraction [expr {1.0 / $steps}]
+    # A chain that starts at a logic gate takes its first repeater at the
+    # gate: on the global route of run repeater-chains, the sub-bank decode's
+    # AND3x4 could not drive the first span, and the electrical repair put
+    # two buffers on it (47.8 ps) ahead of the first repeater; routed, the
+    # muxes' inverters that drove the first span had the worst slews.
+    if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set fraction 0.0
+    }
     lassign [off_partitions [expr {$dx + ($far_x - $dx) * $fraction}] [expr {$dy + ($far_y - $dy) * $fraction}] $boxes] x y
     # exact names: the registers' names hold brackets and dollar signs
     set pins {}
