@@ -56,7 +56,7 @@ Trials
 
 * repeater-span: 80 um spans with the repeaters marked ``dont_touch`` and the repair buffers left in place, with the hold repair at the global route. 3,049 repeaters; placement -13.1 ps with 8 pins over their slew limits (from 445); the tree -125.7 ps; the global route -78.3 ps (TNS -1,183.7 ps), hold -17.8 ps SS and -4.4 ps FF, 3,342 s. Its worst path ran ``u_alloc/write_subbank[7]`` through the decode, two repair buffers and three repeaters into ``u_bank3/write_enable[1]``, and its write data went through eight buffers (above). Stopped as its detailed route began.
 * first-repeater: as repeater-chains, with the first repeater of a chain that starts at a logic gate placed at the gate (6,472 repeaters). Placement -14.3 ps (``ingress_valid[3]`` into the allocator), the tree -90.0 ps, the global route -40.6 ps (TNS -750.4 ps), hold +7.0 ps SS and -3.9 ps FF: the two repair buffers in front of the first repeater are gone, and the same write-enable paths stay the worst. Stopped in its detailed route to free the cores for enable-span.
-* enable-span: as first-repeater, with the write enables of all four banks at 120 um spans and the write data and addresses at 80 um (6,461 repeaters). Placement -14.3 ps, the tree -89.1 ps (TNS -48,144 ps; 5,084 hold buffers, 7.83%), the global route -46.5 ps (TNS -2,087.5 ps; 3,631 s at 6 threads), hold +10.1 ps SS and -5.1 ps FF. A probe on the stage's database with the same estimate reads the write enables at -32.7 ps (``u_bank1``) and -29.0 ps (``u_bank3``), from -40.6 ps in first-repeater, and the east banks' write addresses at +4.8 and +5.5 ps. The worst paths are now lane 0's write data into the east banks (-46.5 ps), which read -24.4 ps in first-repeater: here the tree stage kept its chain buffer, since it left the top's registers 18.8 ps after the target instead of 20.2 ps before it, and the top's registers clock at 503.2 ps instead of 480.9 ps (a select copy at 555.4 ps). That difference between the two trees is larger than what either change gained, so neither trial is in the flow; their changes stay outside the repository for the next pass, and this trial's detailed route was left running after this record was written.
+* enable-span: as first-repeater, with the write enables of all four banks at 120 um spans and the write data and addresses at 80 um (6,461 repeaters). Placement -14.3 ps, the tree -89.1 ps (TNS -48,144 ps; 5,084 hold buffers, 7.83%), the global route -46.5 ps (TNS -2,087.5 ps; 3,631 s at 6 threads), hold +10.1 ps SS and -5.1 ps FF. A probe on the stage's database with the same estimate reads the write enables at -32.7 ps (``u_bank1``) and -29.0 ps (``u_bank3``), from -40.6 ps in first-repeater, and the east banks' write addresses at +4.8 and +5.5 ps. The worst paths are now lane 0's write data into the east banks (-46.5 ps), which read -24.4 ps in first-repeater: here the tree stage kept its chain buffer, since it left the top's registers 18.8 ps after the target instead of 20.2 ps before it, and the top's registers clock at 503.2 ps instead of 480.9 ps (a select copy at 555.4 ps). The difference between the two trees is larger than what either change gained at the global route. Its detailed route then ran: 4,807 s at 6 threads, 0 violations; routed and extracted -46.6 ps (TNS -1,906.6 ps), hold -9.1 ps at SS and at FF (TNS -9.9 and -235.4 ps). Flat timing on the routed database (the same probe as above) holds every late budget: ``u_bank1`` +5.2 ps (``write_data[40]``), ``u_bank3`` +8.7 ps (``write_enable[1]``; repeater-chains: -35.0 and -29.2 ps), and early ``u_alloc`` +7.8 ps and ``u_bank2`` +5.1 ps at FF; ``u_bank0`` misses by 8.9 ps early at FF (``write_data[68]``), before the ECO stage's hold repair, which closed the same kind of miss in repeater-chains. The latest ``clk`` register is at 617.8 ps and the flop skew 137.5 ps. On that routed evidence both changes go into the flow (the commit after this record's first version). Its ECO stage (688 new or resized cells, 1,480 nets to route again) was running when this was written.
 * The ECO stage on the routed top of run write-repeaters, with every net routed again (``eco_reroute_all 1`` in the scratch checkout): 19,116 violations after its first pass, 40 after twelve, then 22 and 14, where it stood for its last seven passes; stopped 3 h 46 min into the stage. Routing every net again does not bring the router to zero on that top either.
 
 What the next pass needs

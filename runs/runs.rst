@@ -403,14 +403,14 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - not run
      - 6,734.8 (CTS)
    * - enable-span
-     - scratch on d4c1d57
+     - scratch on d4c1d57 (its changes committed after it)
      - ``corsica_pb``
-     - global route (trial; its detailed route left running)
-     - -14.3 (placed), -89.1 (CTS), -46.5 (GRT)
-     - -35.8 (placed), -48,144 (CTS), -2,087.5 (GRT)
-     - +9.9 (CTS, FF), -5.1 (GRT, FF)
+     - detailed route (its ECO stage running at this record)
+     - -14.3 (placed), -89.1 (CTS), -46.5 (GRT), -46.6 (routed, extracted); flat, routed: every late budget holds, ``u_bank0`` -8.9 early at FF
+     - -35.8 (placed), -48,144 (CTS), -2,087.5 (GRT), -1,906.6 (routed)
+     - +9.9 (CTS, FF), -5.1 (GRT, FF), -9.1 (routed, FF)
      - 0
-     - not run
+     - 0 (detailed route)
      - 6,619.9 (CTS)
 
 Records of the runs that decided something:
