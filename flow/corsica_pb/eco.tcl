@@ -84,4 +84,5 @@ proc detailed_route {args} {
   error "eco: the router stopped on DRT-1231 eight times"
 }
 
+source flow/corsica_pb/hold_trim.tcl
 source flow/common/eco.tcl

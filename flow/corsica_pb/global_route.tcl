@@ -1,6 +1,7 @@
 source flow/common/open.tcl
 set abstract_stage built
 source flow/$level/views.tcl
+source flow/$level/hold_trim.tcl
 read_partition_views
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1

@@ -62,7 +62,7 @@ $(TOP_BUILD)/abstracts/final/%_clock.tcl: build/%/6_final.odb constraints/%.sdc 
 	LEVEL=$* ABSTRACT_STAGE=6_final ABSTRACT_VIEWS=final ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
 	LEVEL=$* ABSTRACT_STAGE=6_final ABSTRACT_VIEWS=final ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BUILT_VIEWS)
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/hold_trim.tcl $(TOP_BUILT_VIEWS)
 	$(call run_top,$(@D)/4_cts,$(TOP_FLOW)/cts.tcl)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v constraints/corsica_pb.sdc $(TOP_COMMON) \
@@ -102,7 +102,7 @@ $(TOP_BUILD)/3_congestion.png: $(TOP_BUILD)/3_congestion.rpt $(TOP_FLOW)/image.p
 .PHONY: top-grt
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/global_route.tcl
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/hold_trim.tcl
 	$(call run_top,$(@D)/5_1_grt,$(TOP_FLOW)/global_route.tcl)
 
 .PHONY: top-route top-final
@@ -115,7 +115,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/detail_route.tc
 # The last violations are repaired on the extracted routed database, by the
 # common stage with the top's retry of the router (eco.tcl).
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/extract_routed.tcl \
-  $(TOP_FLOW)/eco.tcl
+  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/hold_trim.tcl
 	$(call run_top,$(@D)/5_3_eco,$(TOP_FLOW)/eco.tcl)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/final.tcl
