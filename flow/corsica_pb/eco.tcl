@@ -84,5 +84,29 @@ proc detailed_route {args} {
   error "eco: the router stopped on DRT-1231 eight times"
 }
 
+# parasitics of new nets
+# The common stage repairs on the extracted parasitics alone, so the nets
+# that its repairs make have none (EST-0027) and are timed as ideal wires.
+# On run enable-span the ECO stage put an HB4xp67 behind ingress_valid[2]'s
+# port buffer that, once routed, drove 13.1 fF at 311 ps of slew (286 ps of
+# delay), and the top's worst setup path went from -46.6 to -186.9 ps. At
+# the top, the first repair therefore estimates every net from the
+# placement and then reads the extraction again over it, so that the nets
+# that were routed keep their extracted parasitics and the nets that the
+# repairs make or change get the placement's estimate.
+rename repair_design eco_repair_design_extracted
+proc repair_design {args} {
+  global build_dir corners
+  if {![info exists ::eco_new_nets_estimated]} {
+    set ::eco_new_nets_estimated 1
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $build_dir/5_3_eco.spef
+    }
+    puts "eco: new nets take the placement's estimate, routed nets keep their extraction"
+  }
+  return [uplevel 1 [list eco_repair_design_extracted {*}$args]]
+}
+
 source flow/corsica_pb/hold_trim.tcl
 source flow/common/eco.tcl
