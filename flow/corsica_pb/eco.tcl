@@ -109,4 +109,18 @@ proc repair_design {args} {
 }
 
 source flow/corsica_pb/hold_trim.tcl
+
+# setup repair without buffer removal
+# With the new nets estimated, the setup repair's first move took a buffer
+# out, and the incremental global route stopped on merging the two nets'
+# routes (GRT-0703, run enable-span's database). The top's ECO stage keeps
+# every buffer, as its earlier stages do.
+rename repair_timing eco_repair_timing_buffers
+proc repair_timing {args} {
+  if {"-setup" in $args && "-skip_buffer_removal" ni $args} {
+    lappend args -skip_buffer_removal
+  }
+  return [uplevel 1 [list eco_repair_timing_buffers {*}$args]]
+}
+
 source flow/common/eco.tcl

@@ -5,11 +5,14 @@
 # repair put an HB4xp67 (139.1 ps at SS, 45.8 ps at FF) on the shared
 # branch of the allocator's request[3], whose hold path then had 6.3 ps
 # without it, for a 10 ps margin: its setup path went from +77 to -62.0 ps.
-# After each hold repair, every new hold buffer on a path that misses setup
-# is taken out again where the hold slack at its loads stays at or above
-# hold_trim_floor without it (its slack through the buffer's output less
-# the buffer's earliest delay), so that only the hold margin is given up.
-set hold_trim_floor 2.0
+# After each hold repair, every new delay cell on a path that misses setup
+# is swapped for the next faster cell of its kind (HB4 to HB3, HB2, HB1, then
+# a BUFx6f of the same threshold voltage) for as long as its setup path
+# still misses and the hold slack at its loads stays at or above zero. A
+# swap keeps the nets as they are, which the incremental global route of the
+# ECO stage needs (removing a buffer there merges two routes). Only the hold
+# margin is given up.
+set hold_trim_steps {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx6f}
 
 proc instance_names {} {
   set names {}
@@ -19,13 +22,13 @@ proc instance_names {} {
   return $names
 }
 
-# the worst hold slack at a list of pins, after the timing is brought up
-# to date
-proc load_hold_slack {loads} {
-  sta::worst_slack -min
+# the worst slack of one kind (min or max) at a list of pins, with the
+# timing brought up to date first
+proc pins_worst_slack {pins kind} {
+  sta::worst_slack -$kind
   set worst INF
-  foreach load $loads {
-    set slack [get_property [get_pins $load] slack_min]
+  foreach pin $pins {
+    set slack [get_property $pin slack_$kind]
     if {[string is double -strict $slack] && ($worst eq "INF" || $slack < $worst)} {
       set worst $slack
     }
@@ -41,96 +44,69 @@ proc trim_hold_buffers {before} {
     if {[dict exists $before $name] || ![string match hold* $name]} {
       continue
     }
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL"} {
-      error "hold trim: $name has no output"
-    }
-    set pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-    if {[llength $pin] != 1} {
-      error "hold trim: $name has [llength $pin] output pins"
-    }
-    set setup [get_property $pin slack_max]
-    if {$setup eq "" || $setup eq "INF"} {
+    if {![regexp {^(HB[1-4]xp67)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind vt]} {
       continue
     }
-    if {$setup < 0} {
-      lappend candidates [list $setup $name]
+    set out_pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    if {[llength $out_pin] != 1} {
+      error "hold trim: $name has [llength $out_pin] output pins"
+    }
+    set setup [get_property $out_pin slack_max]
+    if {[string is double -strict $setup] && $setup < 0} {
+      lappend candidates [list $setup $name $kind $vt]
     }
   }
-  set removed 0
+  set swapped 0
   set kept 0
   foreach candidate [lsort -real -index 0 $candidates] {
-    lassign $candidate setup name
-    set inst [$block findInst $name]
-    set output_net [[$inst getFirstOutput] getNet]
-    if {[llength [$output_net getBTerms]] > 0} {
-      continue
-    }
-    # the hold slack at its loads without it: the slack through its output
-    # less its own earliest delay
+    lassign $candidate setup name kind vt
     set cell [get_cells $name]
-    set in_pin [get_pins -of_objects $cell -filter "direction == input"]
     set out_pin [get_pins -of_objects $cell -filter "direction == output"]
-    # earlier removals may have mended its setup path
-    set setup [get_property $out_pin slack_max]
-    if {![string is double -strict $setup] || $setup >= 0} {
-      continue
-    }
-    set hold [get_property $out_pin slack_min]
-    set delay INF
-    foreach edge {rise fall} {
-      set a [get_property $in_pin arrival_min_$edge]
-      set y [get_property $out_pin arrival_min_$edge]
-      if {[string is double -strict $a] && [string is double -strict $y] && ($delay eq "INF" || $y - $a < $delay)} {
-        set delay [expr {$y - $a}]
-      }
-    }
-    if {![string is double -strict $hold] || $delay eq "INF"} {
-      incr kept
-      puts [format "hold trim: %s kept (setup %.1f ps, no hold path through it read)" $name $setup]
-      continue
-    }
-    set without [expr {$hold - $delay}]
-    if {$without < $::hold_trim_floor} {
-      incr kept
-      puts [format "hold trim: %s kept (setup %.1f ps, hold %.1f ps, %.1f ps without it)" $name $setup $hold $without]
-      continue
-    }
     set loads {}
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    foreach pin [get_pins -of_objects [get_nets -of_objects $out_pin]] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend loads $pin
       }
     }
-    set master [[$inst getMaster] getName]
-    set box [$inst getBBox]
-    set location [list [microns [$box xMin]] [microns [$box yMin]]]
-    set worst_before [sta::worst_slack -min]
-    remove_buffers $cell
-    if {[$block findInst $name] ne "NULL"} {
-      incr kept
-      puts [format "hold trim: %s kept (setup %.1f ps; the resizer does not remove it)" $name $setup]
+    set original ${kind}_ASAP7_75t_$vt
+    # earlier swaps may have mended its setup path
+    set setup [pins_worst_slack [list $out_pin] max]
+    if {$setup eq "INF" || $setup >= 0} {
       continue
     }
-    # The estimate leaves out the wire that the two nets become, so the
-    # hold slack is read again, at the loads and over the design, and a
-    # buffer whose removal misses hold at its loads or worsens the design's
-    # worst hold below zero goes back in.
-    set worst_after [sta::worst_slack -min]
-    set after [load_hold_slack $loads]
-    if {($after ne "INF" && $after < 0) || $worst_after < min($worst_before, 0.0) - 0.05} {
-      set net [get_nets -of_objects [get_pins [lindex $loads 0]]]
-      insert_buffer -buffer_cell $master -net $net -load_pins [get_pins $loads] -location $location -buffer_name $name
-      incr kept
-      puts [format "hold trim: %s put back (setup %.1f ps, hold %.1f ps; %.1f ps estimated, %s ps read at its loads and %.1f ps over the design without it, %.1f ps with it again)" \
-        $name $setup $hold $without [expr {$after eq "INF" ? "no path" : [format %.1f $after]}] $worst_after [sta::worst_slack -min]]
-    } else {
-      incr removed
-      puts [format "hold trim: %s removed (setup %.1f ps, hold %.1f ps; %.1f ps estimated, %s ps read at its loads and %.1f ps over the design without it)" \
-        $name $setup $hold $without [expr {$after eq "INF" ? "no path" : [format %.1f $after]}] $worst_after]
+    set hold [pins_worst_slack $loads min]
+    set best {}
+    set steps [lrange $::hold_trim_steps [expr {[lsearch $::hold_trim_steps $kind] + 1}] end]
+    foreach step $steps {
+      set master ${step}_ASAP7_75t_$vt
+      if {[get_lib_cells -quiet */$master] eq ""} {
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      set step_hold [pins_worst_slack $loads min]
+      set step_setup [pins_worst_slack [list $out_pin] max]
+      if {$step_hold eq "INF" || $step_hold < 0} {
+        break
+      }
+      set best [list $master $step_setup $step_hold]
+      if {$step_setup >= 0} {
+        break
+      }
     }
+    if {$best eq {}} {
+      replace_cell $cell [lindex [get_lib_cells */$original] 0]
+      incr kept
+      puts [format "hold trim: %s kept as %s (setup %.1f ps, hold %s ps; the next faster cell misses hold)" \
+        $name $original $setup [expr {$hold eq "INF" ? "unread" : [format %.1f $hold]}]]
+      continue
+    }
+    lassign $best master best_setup best_hold
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    incr swapped
+    puts [format "hold trim: %s from %s to %s (setup %.1f to %.1f ps, hold at its loads %.1f to %.1f ps)" \
+      $name $original $master $setup $best_setup $hold $best_hold]
   }
-  puts "hold trim: [llength $candidates] new hold buffers on paths that miss setup, $removed removed, $kept kept"
+  puts "hold trim: [llength $candidates] new delay cells on paths that miss setup, $swapped swapped, $kept kept"
 }
 
 # The top's stages call repair_timing as before; a hold repair is followed
