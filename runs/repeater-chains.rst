@@ -49,7 +49,7 @@ A probe of the routed database on the ECO stage's extraction counts 48 pins over
 
 Flat timing on the routed database with its extraction (the routed netlist, the ECO stage's extraction, the partitions' sign-off netlists and parasitics; ``scripts/flat_timing.tcl`` and the target scripts, a probe outside the build folder): ``u_bank1`` -35.0 ps and ``u_bank3`` -29.2 ps (``write_enable[1]`` late at SS; write-repeaters: +11.2 and +17.9 ps), ``u_bank0`` -7.6 ps (``write_data[112]`` early at FF, before the ECO stage's hold repair; write-repeaters: -25.8 ps), ``u_bank2`` +9.8 ps and ``u_alloc`` +4.8 ps (write-repeaters: -15.4 and -13.5 ps). The allocator's ``write_subbank[7]`` leaves it 49.5 ps inside its own budget, so the miss lies in the top's decode and wire. The latest ``clk`` register is at 626.3 ps and the flop skew 164.4 ps (limits 595 and 100 ps).
 
-The same flat timing on the final database (its netlist and extraction): ``u_bank0`` +2.9 ps and ``u_bank2`` +9.5 ps (the early misses closed by the ECO stage's hold repair), ``u_bank1`` -35.2 ps and ``u_bank3`` -29.7 ps (``write_enable[1]`` late at SS, as routed), and ``u_alloc`` -80.5 ps: ``request[3]`` now reaches the allocator 680.5 ps after its register mean at SS, against the 600 ps budget (1,065.1 ps absolute routed, 1,208.2 ps final). The ECO stage's hold repair put an ``HB4xp67`` (139.1 ps at SS) on the path from ``ingress_valid[3]`` to ``request[3]``. A probe of the final database against the budget views (the flow's own timing, outside the build folder) reads that pin with 233.5 ps of setup slack (from lane 3's ``ready_q``, arriving at 875.4 ps) and a hold time of 169.4 ps at FF, against which the path still reads -215.9 ps; the stage's own report gives -8.4 ps as the worst hold at FF. These figures do not agree with each other or with flat timing, and the disagreement is not explained yet: the allocator's budget view at ``request`` and the hold repair's reading of it are the first things to check. The latest ``clk`` register is at 625.4 ps, ``axi_clk``'s at 419.2 ps, and the flop skew 166.2 ps.
+The same flat timing on the final database (its netlist and extraction): ``u_bank0`` +2.9 ps and ``u_bank2`` +9.5 ps (the early misses closed by the ECO stage's hold repair), ``u_bank1`` -35.2 ps and ``u_bank3`` -29.7 ps (``write_enable[1]`` late at SS, as routed), and ``u_alloc`` -80.5 ps: ``request[3]`` now reaches the allocator 680.5 ps after its register mean at SS, against the 600 ps budget (1,065.1 ps absolute routed, 1,208.2 ps final). The ECO stage's hold repair put an ``HB4xp67`` (139.1 ps at SS) on the path from ``ingress_valid[3]`` to ``request[3]``. A probe of the final database against the budget views first read that pin with 233.5 ps of setup slack and -215.9 ps of hold at FF; that probe read the constraints before it marked the tree as built, so its input delays counted from an ideal clock. Read in the flow's order (tree built, then the constraints), the same database gives -62.0 ps of setup at ``request[3]`` from ``ingress_valid[3]`` through the ``HB4xp67`` and +32.5 ps of hold at FF (from a reset synchronizer's copy), which agrees with flat timing within the 19 ps by which the two place the allocator's register mean. The hold buffer sits on the branch that both paths share; the hold path through it had 6.3 ps without it, against the stage's 10 ps margin, and the resizer accepted it because it only refuses a buffer that lowers the design's worst setup slack (-75 ps here). Run eco-repairs follows this up. The latest ``clk`` register is at 625.4 ps, ``axi_clk``'s at 419.2 ps, and the flop skew 166.2 ps.
 
 Trials
 ------
@@ -62,7 +62,7 @@ Trials
 What the next pass needs
 ------------------------
 
-* The allocator's ``request`` on the finished top: flat timing reads it 80.5 ps late after the ECO stage's hold buffer, while the top's own timing against the budget views shows large setup slack and a large hold time there (above). Until the views and flat timing agree at that pin, the flat budget check is the only guard on it.
+* The allocator's ``request`` on the finished top: flat timing reads it 80.5 ps late after the ECO stage's hold buffer; the top's own timing reads it late too once its constraints are read after the tree (above).
 * The write enables: the budgets leave the top 153 ps from the allocator's ``write_subbank`` to a bank's ``write_enable``, and the sub-bank decode alone takes about 70 ps of it. Neither span brought the east banks' enables inside their budgets at the global route (-31.3 ps at 120 um with the repair buffers in the chains, -55.0 ps at 80 um, -40.6 ps with the first repeater at the decode, -32.7 ps with that and 120 um). What is left is the decode's place in the path, or the split of the budgets between the allocator (whose ``write_subbank[7]`` leaves it 49.5 ps inside its own budget, routed) and the bank.
 * The tree stage's chain buffer: its rule keeps the buffer when it brings the top's registers nearer the target, on either side. Whether the top should stay ahead of the target instead, for its write data into the partitions, against its read data from them and the partitions' early budgets, is not settled.
 * The routed top's slews: the muxes' ``INVx4`` drive the first 80 um span of each write data chain in this run (the worst routed slews); the first-repeater trial puts a repeater at the inverter.

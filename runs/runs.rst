@@ -403,15 +403,35 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - not run
      - 6,734.8 (CTS)
    * - enable-span
-     - scratch on d4c1d57 (its changes committed after it)
+     - scratch on d4c1d57 (its changes committed as 948a007)
      - ``corsica_pb``
-     - detailed route (its ECO stage running at this record)
-     - -14.3 (placed), -89.1 (CTS), -46.5 (GRT), -46.6 (routed, extracted); flat, routed: every late budget holds, ``u_bank0`` -8.9 early at FF
-     - -35.8 (placed), -48,144 (CTS), -2,087.5 (GRT), -1,906.6 (routed)
-     - +9.9 (CTS, FF), -5.1 (GRT, FF), -9.1 (routed, FF)
+     - ECO (its final stage stopped)
+     - -14.3 (placed), -89.1 (CTS), -46.5 (GRT), -46.6 (routed, extracted), -186.9 (after ECO, extracted: hold buffers sized on unestimated nets); flat, routed: every late budget holds, ``u_bank0`` -8.9 early at FF
+     - -35.8 (placed), -48,144 (CTS), -2,087.5 (GRT), -1,906.6 (routed), -3,583.7 (after ECO)
+     - +9.9 (CTS, FF), -5.1 (GRT, FF), -9.1 (routed, FF), -6.6 (after ECO, FF)
      - 0
-     - 0 (detailed route)
+     - 0 (detailed route), 0 (ECO)
      - 6,619.9 (CTS)
+   * - eco-estimate
+     - enable-span's routed top; ECO and final stages of 454c2d8
+     - ``corsica_pb``
+     - sign-off (SIGNOFF FAIL on slack; DRC, levels and record running at this record)
+     - -38.8 (after ECO and final, extracted); flat, final: every partition's port budget holds (``u_bank1`` +1.7, ``u_bank3`` +4.8, ``u_bank0`` +13.0, ``u_bank2`` +17.6, ``u_alloc`` +11.3)
+     - -882.4 (after ECO), -882.0 (final)
+     - +11.6 (SS) and -4.6 (FF), after ECO and final
+     - 0
+     - 0 (ECO)
+     - not read
+   * - full-trim
+     - scratch on 454c2d8 (its tree stage with the trim of a28a040)
+     - ``corsica_pb``
+     - detailed route (running at this record)
+     - -28.6 (GRT); flat, GRT: every partition's port budget holds (``u_bank0`` +6.8 the least)
+     - -831.6 (GRT)
+     - +10.0 (GRT, SS), -3.8 (GRT, FF)
+     - 0
+     - not run
+     - not read
 
 Records of the runs that decided something:
 
@@ -441,5 +461,6 @@ Records of the runs that decided something:
 * ``budget-views.rst``: the top's flow timed against the partitions' port budgets, the slot selects held beside their muxes, the ECO stage's router retried after DRT-1231, and sign-off of the top on the current RTL
 * ``write-repeaters.rst``: the top's write commands repeated across the strip and its slot registers sized up, with trials on the top's clock tree that were not kept
 * ``repeater-chains.rst``: the write commands' repeater chains rebuilt from their drivers at 80 um, the top's setup repair keeping its buffers, hold repaired at the global route, and the top's first ECO stage on the budgets that converged; trials on the first repeater and the enables' span
+* ``eco-repairs.rst``: the top's ECO stage with its new nets estimated and its hold buffers held to setup, the first finished top on which every partition's port budget holds in flat timing, and the top rebuilt on that flow
 
-The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the final database of run repeater-chains' top, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
+The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the final database of run eco-estimate's top, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
