@@ -39,4 +39,11 @@ Flat timing here is ``scripts/flat_timing.tcl`` with the target scripts ``port_b
 Run full-trim
 -------------
 
-The top from its placement on the flow of 454c2d8 (the tree stage with the trim of a28a040), 7 threads: placement 507 s, the tree 236 s (82 new hold buffers on paths that miss setup: 72 removed, 6 kept), the global route 2,665 s with overflow 0, -28.6 ps (TNS -831.6 ps; enable-span: -46.5 ps), hold +10.0 ps at SS and -3.8 ps at FF; its trim found no new delay cell on a path that misses setup. Flat timing on the global route's estimate holds every budget: ``u_bank0`` +6.8, ``u_bank1`` +9.1, ``u_bank2`` +16.4, ``u_bank3`` +9.4 and ``u_alloc`` +17.9 ps; the latest ``clk`` register at 613.3 ps and the flop skew 149.7 ps. Its detailed route was running at this record.
+The top from its placement on the flow of 454c2d8 (the tree stage with the trim of a28a040), 7 threads: placement 507 s, the tree 236 s (82 new hold buffers on paths that miss setup: 72 removed, 6 kept), the global route 2,665 s with overflow 0, -28.6 ps (TNS -831.6 ps; enable-span: -46.5 ps), hold +10.0 ps at SS and -3.8 ps at FF; its trim found no new delay cell on a path that misses setup. Flat timing on the global route's estimate holds every budget: ``u_bank0`` +6.8, ``u_bank1`` +9.1, ``u_bank2`` +16.4, ``u_bank3`` +9.4 and ``u_alloc`` +17.9 ps; the latest ``clk`` register at 613.3 ps and the flop skew 149.7 ps. Its detailed route took 4,892 s to 0 violations (16,238, 2,707, 2,087, 155, 53, 43, 43, 0); routed and extracted -33.5 ps (TNS -957.9 ps), hold -6.6 ps at SS and -14.0 ps at FF (TNS -555.4 ps at FF; enable-span routed: -9.1 ps and -235.4 ps). Its ECO stage inserted 196 slew buffers, resized 20 cells and inserted 651 hold buffers (748 endpoints under the margin; the trim swapped one): 865 new or resized cells, 1,783 nets to route again. The router did not converge: 14,663, 3,813, 3,512, 3,250 and then 3,186 violations for the rest of its 65 passes (2,207 shorts, 704 end-of-line keep-outs, mostly on M2, spread over the strip), 3,703 s; extracted afterwards -33.1 ps, hold -5.6 ps at SS and -10.2 ps at FF. The final stage was stopped. Like the tops of budget-views and write-repeaters, this top's ECO stage did not converge with most of its changed cells being hold buffers among kept routes. The routed hold was worse than enable-span's after the tree stage's trim had taken out 72 hold buffers whose paths held without them at that stage; the tree stage no longer runs the trim (the commit after this record), which no run has tested yet.
+
+What the next pass needs
+------------------------
+
+* The top built end to end on the current flow (its tree stage without the trim) through an ECO stage that converges, so that the budgets are read on a top that ``make`` rebuilds; eco-estimate's finished top is the flow of 948a007 up to detailed routing.
+* The sign-off misses of eco-estimate's top are small enough for one more ECO round on its final database: setup -11.9 ps on 16 endpoints at the egress lanes' west-edge inputs, hold -11.6 ps at SS and -8.8 ps at FF on the register block's AXI inputs (the flow's own timing reads the SS ones as met), one slew 2.8 ps over its limit, and the clock port skew 1.8 ps over.
+* The gap between the budget views and flat timing at the east banks' write enables (-38.8 ps against +4.8 ps).

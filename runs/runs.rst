@@ -425,12 +425,12 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
    * - full-trim
      - scratch on 454c2d8 (its tree stage with the trim of a28a040)
      - ``corsica_pb``
-     - detailed route (running at this record)
-     - -28.6 (GRT); flat, GRT: every partition's port budget holds (``u_bank0`` +6.8 the least)
-     - -831.6 (GRT)
-     - +10.0 (GRT, SS), -3.8 (GRT, FF)
+     - ECO (its router at 3,186 violations; final stage stopped)
+     - -28.6 (GRT), -33.5 (routed, extracted), -33.1 (after ECO); flat, GRT: every partition's port budget holds (``u_bank0`` +6.8 the least)
+     - -831.6 (GRT), -957.9 (routed), -779.1 (after ECO)
+     - +10.0 (GRT, SS), -3.8 (GRT, FF), -14.0 (routed, FF), -10.2 (after ECO, FF)
      - 0
-     - not run
+     - 0 (detailed route), 3,186 (ECO)
      - not read
 
 Records of the runs that decided something:

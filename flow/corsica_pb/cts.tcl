@@ -1,7 +1,6 @@
 source flow/common/open.tcl
 set abstract_stage built
 source flow/$level/views.tcl
-source flow/$level/hold_trim.tcl
 read_partition_views
 read_db $build_dir/3_place.odb
 read_constraints

@@ -12,6 +12,14 @@
 # swap keeps the nets as they are, which the incremental global route of the
 # ECO stage needs (removing a buffer there merges two routes). Only the hold
 # margin is given up.
+#
+# The global-route and ECO stages source this file; the tree stage does
+# not. In run full-trim the tree stage's trim (then removing buffers) took
+# out 72 hold buffers whose paths held without them, the routed top read
+# -14.0 ps of hold at FF (enable-span: -9.1 ps), and the ECO stage's 651
+# hold buffers left its router at 3,186 violations. That points to the hold
+# margin that the trim gives up at the tree being needed after routing;
+# no run without the tree stage's trim has shown it yet.
 set hold_trim_steps {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx6f}
 
 proc instance_names {} {
