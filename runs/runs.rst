@@ -415,13 +415,13 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
    * - eco-estimate
      - enable-span's routed top; ECO and final stages of 454c2d8
      - ``corsica_pb``
-     - sign-off (SIGNOFF FAIL on slack; DRC, levels and record running at this record)
+     - sign-off (SIGNOFF OPEN with the listed misses renewed and ``--record``; the first run FAIL on slack and record)
      - -38.8 (after ECO and final, extracted); flat, final: every partition's port budget holds (``u_bank1`` +1.7, ``u_bank3`` +4.8, ``u_bank0`` +13.0, ``u_bank2`` +17.6, ``u_alloc`` +11.3)
      - -882.4 (after ECO), -882.0 (final)
      - +11.6 (SS) and -4.6 (FF), after ECO and final
      - 0
-     - 0 (ECO)
-     - not read
+     - 0 (ECO), DRC passes at sign-off
+     - 6,686.6 (sign-off)
    * - full-trim
      - scratch on 454c2d8 (its tree stage with the trim of a28a040)
      - ``corsica_pb``
