@@ -200,6 +200,9 @@ if {[info exists gate_leaf_size]} {
   set index 0
   set direct 0
   set raised 0
+  set cloned 0
+  set clone_index 0
+  set clones {}
   foreach gate $padded_gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     lassign [gate_sinks $gated_net] buffers sinks
@@ -240,6 +243,47 @@ if {[info exists gate_leaf_size]} {
       continue
     }
 
+    # loop gates cloned per leaf
+    # A loop gate cannot move up a level, because its enable arrives late in
+    # the cycle, and leaf buffers under it put its registers a buffer behind
+    # the others (61 ps after the mean at SS in run alloc-clock). Each further
+    # leaf gets a copy of the gate on the same clock, enable and test enable
+    # instead.
+    if {$gate in $loop_clock_gates} {
+      set clone_master [$db findMaster $loop_gate_master]
+      set first 1
+      foreach cluster $clusters {
+        if {$first} {
+          set copy $gate
+          set net $gated_net
+          set first 0
+        } else {
+          set copy [odb::dbInst_create $block $clone_master clk_loop_clone_$clone_index]
+          set net [odb::dbNet_create $block clknet_loop_clone_$clone_index]
+          $net setSigType CLOCK
+          foreach term {CLK ENA SE} {
+            [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+          }
+          [$copy findITerm GCLK] connect $net
+          lappend clones $copy
+          incr clone_index
+        }
+        foreach item $cluster {
+          set iterm [lindex $item 0]
+          if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+        $copy setLocation [expr {round([mean [lmap item $cluster {lindex $item 1}]])}] \
+          [expr {round([mean [lmap item $cluster {lindex $item 2}]])}]
+        $copy setPlacementStatus PLACED
+        dict set gate_sink_pins $copy [lmap item $cluster {lindex $item 0}]
+      }
+      incr cloned
+      continue
+    }
+
     # leaves under buffers, the gate one level up
     set leaf_x {}
     set leaf_y {}
@@ -265,11 +309,6 @@ if {[info exists gate_leaf_size]} {
     }
     $gate setLocation [expr {round([mean $leaf_x])}] [expr {round([mean $leaf_y])}]
     $gate setPlacementStatus PLACED
-    # A loop gate stays on its level, since its enable comes late in the
-    # cycle, and its registers come a leaf buffer later instead.
-    if {$gate in $loop_clock_gates} {
-      continue
-    }
     $gate swapMaster [$db findMaster $split_gate_master]
     set clock_pin [$gate findITerm CLK]
     set lower [$clock_pin getNet]
@@ -300,6 +339,7 @@ if {[info exists gate_leaf_size]} {
 
   set gate_leaves $index
   set gate_count [llength $padded_gates]
+  lappend padded_gates {*}$clones
 
   # free registers on the gates' level
   # The builder balanced the free registers' own tree against the old
@@ -413,8 +453,8 @@ if {[info exists gate_leaf_size]} {
   foreach gate $padded_gates {
     dict set gate_target $gate $gate_level_mean
   }
-  puts [format "clock gates: %d drive their registers, %d split into %d leaves and %d of them raised a level; registers at %.1f ps" \
-    $direct [expr {$gate_count - $direct}] $gate_leaves $raised $gate_level_mean]
+  puts [format "clock gates: %d drive their registers, %d split into %d leaves and %d of them raised a level, %d loop gates cloned into %d more; registers at %.1f ps" \
+    $direct [expr {$gate_count - $direct - $cloned}] $gate_leaves $raised $cloned [llength $clones] $gate_level_mean]
 }
 
 

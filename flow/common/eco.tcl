@@ -1,4 +1,8 @@
 source flow/common/open.tcl
+# A level may keep ECO settings of its own (the allocator's hold trim).
+if {[file exists flow/$level/eco_settings.tcl]} {
+  source flow/$level/eco_settings.tcl
+}
 
 # The top reads its partitions' views of the built trees.
 if {[file exists flow/$level/views.tcl]} {

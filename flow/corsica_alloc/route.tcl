@@ -1,8 +1,12 @@
 # routing-stage settings
-# Hold waits for the extracted routes (eco.tcl): hold buffers that the global
-# route's repair added, and legalisation moved off their drivers, took the
-# worst path from -80.8 to -283.2 ps at the slow corner.
+# Hold waits for the extracted routes (eco.tcl). With hold repaired here too,
+# the second round's hold repair stopped in the router's incremental maze
+# route (GRT-0183, heap underflow on a signal net) and the incremental route
+# after it failed (GRT-0229). The first round had met 5 of the 570 hold
+# misses (the worst at the macros' write data, -35.1 ps against the margin)
+# before the repair gave up.
 set grt_hold_repair 0
+
 # The first round's incremental route took the worst path from -16.3 to
 # -111.3 ps (read_set[7] into write_address[26]); a second round on those
 # routes brought it back to -19.7 ps, and a third gained nothing (run
