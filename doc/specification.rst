@@ -336,7 +336,7 @@ Inside the bank, the macro clock pins are clocked about 60 ps ahead of the regis
 
 The macro branch is mostly wire, and the register tree mostly cells, so the lead holds at the slow corner (54 to 75 ps) but turns into a lag of about 31 ps at the fast corner on the extracted routes. The 262 delay cells that this costs on the macros' write data are added by the ECO stage, which repairs slews, setup and hold on each level's extracted routed database and routes it again before the final stage.
 
-In the allocator 9,208 of the 9,565 registers stand behind one of 500 clock gates. The tool's tree hangs two buffer levels under every gate, which put the gated registers about 60 ps behind their gates and the mean register latency at 317 ps at SS on the extracted routes, against the 250 ps of the budget above. The allocator's tree stage therefore rebuilds the level under the gates (flow/common/cts.tcl, with ``gate_leaf_size`` set). A gate whose registers number at most 16 within 20 um, width and height added, drives them itself and is sized by their count (``ICGx2``, ``ICGx3`` or ``ICGx5``). A larger or wider set is split into leaves of that size, each under a buffer of its own, and its gate is moved one level up the tree, so that both kinds reach their registers at about the same time. The 357 free registers are split into leaves in the same way, and each leaf buffer hangs on the nearest leaf net of the tree beside the gates. The gates of the allocation loop (each sub-bank's head gate and each lane's command gate) keep ``ICGx5_ASAP7_75t_SL`` and are never moved up a level, because their enables arrive late in the cycle. A gate or leaf whose registers come 10 ps or more before the mean gets a buffer in front of it. On the final database of run alloc-clock the allocator's mean register latency is 275.2 ps at SS and 161.0 ps at FF, and at the tree stage 98% of its registers arrive within 38 ps of each other. The latest are the registers of a loop gate that had to be split (357 ps at SS, 61 ps after the mean of the late arrivals), and one of them misses the specification's 44.5 ps for port registers.
+In the allocator 9,208 of the 9,565 registers stand behind one of 500 clock gates. The tool's tree hangs two buffer levels under every gate, which put the gated registers about 60 ps behind their gates and the mean register latency at 317 ps at SS on the extracted routes, against the 250 ps of the budget above. The allocator's tree stage therefore rebuilds the level under the gates (flow/common/cts.tcl, with ``gate_leaf_size`` set). A gate whose registers number at most 16 within 20 um, width and height added, drives them itself and is sized by their count (``ICGx2``, ``ICGx3`` or ``ICGx5``). A larger or wider set is split into leaves of that size, each under a buffer of its own, and its gate is moved one level up the tree, so that both kinds reach their registers at about the same time. The 357 free registers are split into leaves in the same way, and each leaf buffer hangs on the nearest leaf net of the tree beside the gates. The gates of the allocation loop (each sub-bank's head gate and each lane's command gate) keep ``ICGx5_ASAP7_75t_SL`` and are never moved up a level, because their enables arrive late in the cycle. A loop gate whose registers need more than one leaf drives the first leaf itself, and each further leaf gets a copy of the gate on the same clock, enable and test enable, so that no leaf buffer stands between a loop gate and its registers. A gate or leaf whose registers come 10 ps or more before the mean gets a buffer in front of it. On the routed database of run alloc-closure2 the allocator's mean register latency is 267.6 ps at SS and 156.2 ps at FF. The latest registers are the allocated bits of group 0 member 0 (338.6 ps at SS, 50.1 ps after the mean of the late arrivals).
 
 Partition port budgets
 ----------------------
