@@ -50,7 +50,7 @@ Stages
      - stopped: 13 slew buffers, 36 cells resized and 4 pin swaps took setup to +0.1 ps, the hold repair then added 896 delay cells (none on a path that missed setup, so the trim swapped none), and the router, on the 1,920 nets of changed cells and pins, stopped in its first pass: ``[ERROR DRT-1231] Pin g_group\[0\].u_group.g_member\[2\].u_subbank.g_gather_word\[0\].g_pointer\[1\].pointer_q\[0\]$_DFF_P_/D does not have access point``
      - 2,602 s; 555 hold buffers, every net routed again; -57.7 ps after it
    * - ECO, the top's stage script
-     - stopped in its detailed route: 14 slew buffers, 31 cells resized and 4 pin swaps took setup to -2.6 ps (group 2 member 3's head gate), and the hold repair, from -23.2 ps at FF, left -8.1 ps (group 2's macro read address) with no new delay cell on a failing setup path; the router stopped on the same DRT-1231, took the wires of 79 nets on 37 cells around that pin off and started again, and had 4,179 violations after its first pass when the run was stopped
+     - stopped in its detailed route: 14 slew buffers, 31 cells resized and 4 pin swaps took setup to -2.6 ps (group 2 member 3's head gate), and the hold repair, from -23.2 ps at FF, left -8.1 ps (group 2's macro read address) with no new delay cell on a failing setup path; the router stopped on the same DRT-1231, took the wires of 79 nets on 37 cells around that pin off and started again, and had 4,179 violations after its first pass and 533 after its second when the run was stopped, so the stage wrote no database
      - 
    * - final
      - not run
