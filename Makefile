@@ -99,6 +99,10 @@ build/%/5_2_route.odb: build/%/5_2_route.sha256
 build/%/5_3_eco.sha256: build/%/5_2_route.odb constraints/%.sdc $(COMMON) flow/%/settings.tcl \
   flow/common/eco.tcl flow/common/extract_routed.tcl FORCE
 	$(hash_inputs)
+# A level's own ECO settings are inputs of its ECO stage.
+build/corsica_alloc/5_3_eco.sha256: flow/corsica_alloc/eco_settings.tcl flow/corsica_pb/hold_trim.tcl \
+  flow/common/eco_retry.tcl
+
 build/%/5_3_eco.odb: build/%/5_3_eco.sha256
 	$(call run_openroad,$*,$(@D)/5_3_eco,flow/common/eco.tcl)
 

@@ -9,3 +9,7 @@ set eco_reroute_all 0
 # their loads keep hold (the top's trim). In run alloc-clock an HB4xp67 on
 # request[2] (105 ps) left group 2's write_valid 25.9 ps short.
 source flow/corsica_pb/hold_trim.tcl
+
+# The router's retry for pin access (run alloc-closure2 stopped on DRT-1231
+# at a pointer register's D pin).
+source flow/common/eco_retry.tcl
