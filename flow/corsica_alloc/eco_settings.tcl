@@ -1,9 +1,11 @@
 # ECO-stage settings
-# Only the nets of new and resized cells and the nets whose pins changed are
-# routed again. In run alloc-clock the reroute of every net took 43 minutes,
-# and the setup that the stage's sizing had met (+0.3 ps) was -57.7 ps after
-# it.
-set eco_reroute_all 0
+# Every signal net is routed again. With only the changed nets routed again
+# (eco_reroute_all 0), the router on run alloc-closure2's routed database
+# stopped twice on pins without access points and, after the retry had
+# cleared their neighbours, stayed at 539 violations from its 12th to its
+# 64th pass (189 shorts and 202 end-of-line keep-outs, most against the
+# supply on M3 and M4 across the die), with setup at -100.0 ps.
+set eco_reroute_all 1
 
 # New delay cells on paths that miss setup are swapped for faster ones while
 # their loads keep hold (the top's trim). In run alloc-clock an HB4xp67 on
