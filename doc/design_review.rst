@@ -167,3 +167,33 @@ The plan was reviewed against the statement of work by working concrete cases th
      - The M8 phase pinned to the partitions' middles puts strap centres at 0.61 + 2.4k um, so the southmost strap spans -0.09 to 1.31 um and the northmost reaches 368.51 um on a die 368.42 um high: two straps leave the die, or are dropped and leave 2.31 um bands without M8.
      - Straps that would leave the die are narrowed or held inside it, and the edge bands are derived.
      - Run grid-review (commit 99cb1e4): the phase is chosen among those whose 153 straps lie whole on the die, leaving a 2.22 um band at the north edge.
+   * - CR-16
+     - major
+     - The divider's delay chain sized in the tree stage's own session. That session mixes the corners in the divided clock's source latency, so the mean of the ``axi_clk`` registers read 467.8 ps at SS where a session with the slow corner alone read 480.4 ps, and a chain in front of the gate was read 63.3 ps too late at FF (the trial chased -82.3 ps of hold at FF that sign-off does not see). The loop's stop test (12 ps) also did not match the chain's step (22 to 24 ps).
+     - The chain stands behind the gate, stops at half its measured step, and is corrected from a session with the slow corner alone (``divider_offset.tcl``). The specification quotes one-corner figures.
+     - Tree-stage trial on run top-end-to-end's placement: the corrected chain of 7 buffers leaves ``axi_clk`` 7.6 ps before the ``clk`` registers in the one-corner session (target 10 ps); hold +9.9 ps at SS and +7.9 ps at FF.
+   * - CR-17
+     - major
+     - The ``axi_clk`` budget rows were derived with the bus registers about 166 ps ahead of the core registers. With the chain, the row of 600 ps to the latest register and the 85 ps spread failed in the first trial (638.5 ps and 148 ps, the latter from a far-sink leaf on ``read_word[5]``).
+     - Rows re-derived from the ``clk`` rows: the ``axi_clk`` mean 10 ps before the top's ``clk`` mean, the latest register at most 575 ps; the far-sink rule changed (CR-18).
+     - Flat timing on the final database (``insertion_delay.py``, ``skew.py``).
+   * - CR-18
+     - major
+     - The far-sink rule chose registers by distance alone and put their new leaf beside them, fed over the same long wire: the new buffers' inputs saw 71.3 and 124.2 ps of slew at SS, and a lockup latch and four reset registers with sharp clocks (24 to 28 ps) were delayed by 31 ps.
+     - A far register moves or gets a leaf only if its clock slew at SS exceeds 45 ps; it moves to a leaf within 50 um under the same gate and inversions, and a new leaf stands midway between the net's driver and the registers.
+     - Tree-stage trial: 10 far registers with slow clocks, 5 moved to a leaf, 5 on 2 leaf buffers of their own. Clock slew at sign-off on the finished top.
+   * - CR-19
+     - minor
+     - The scan text said ``axi_clk`` follows ``clk`` late by the gate and its tree, which was already false (166 ps early) and is false with the chain (within a few ps either side). The lockup latch still covers a skew of either sign up to half the shift period.
+     - Text corrected in the specification's scan section.
+     - Sign-off's shift mode on the finished top.
+   * - CR-20
+     - minor
+     - The top's chain in front of the head was sized before the divider's gate joined the head's net, so its mean left out the gate's registers (468.0 ps against a target of 471.4 ps, 486.1 ps once the gate moved).
+     - The gate joins the head's net before the chain is sized.
+     - Tree-stage trial: the top's registers at 464.1 ps against 472.7 ps with no chain buffer.
+   * - CR-21
+     - minor
+     - In the flow's shift-mode timing the clock gates pass no rising edge (their test enable held at 1 by case analysis), so most registers have no active clock edge there and the hop into the lockup latch is timed only in ``func``. The flow's shift mode therefore proves little; sign-off times shift itself.
+     - Not changed in the flow; shift timing is taken from sign-off's ``shift`` mode.
+     - Sign-off's shift mode on the finished top.

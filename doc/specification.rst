@@ -255,7 +255,7 @@ Every flip-flop is a scan flip-flop (``SDFHx1`` and its sizes), swapped in after
 
 Each block's flops are shared over its chains as evenly as possible, so that the chains of one block differ by at most one flop. The flops are walked in a serpentine over horizontal bands of 10 um, and each chain starts at the flop nearest its ``scan_in`` pin and ends at the one nearest its ``scan_out`` pin, so that the functional path from the last flop to the port stays short. The long hops between them are used only in shift. Because ``SDFHx1`` has one output, a flop's functional net also carries the hop to the next flop's ``SI``. At the top, every hop longer than 20 um therefore starts with a buffer (``BUFx4_ASAP7_75t_L``, named ``scan_hop_*``) at the launching flop.
 
-At the top the ``clk`` flops are walked first and the ``axi_clk`` flops (the register bus's read data and handshake registers, the thresholds, the status clears and the register-bus reset registers) after them, and the walk is cut into chains 16 to 19. The ``axi_clk`` flops therefore close chain 19, which ends on the ``axi_clk`` flop nearest its pin and changes clock exactly once. A lockup latch (``DLLx1_ASAP7_75t_R``, named ``scan_lockup_*``) stands there. It is clocked by the launching ``clk`` flop's clock and is open while that clock is low. In shift the divider's gate is open, so ``axi_clk`` follows ``clk`` late by the gate and its tree, and the latch holds the launched bit for the half cycle that covers this skew. The latch is placed at the capturing flop, because in functional timing its output has only the half cycle to the next ``axi_clk`` edge, while its input has a whole cycle for the long hop.
+At the top the ``clk`` flops are walked first and the ``axi_clk`` flops (the register bus's read data and handshake registers, the thresholds, the status clears and the register-bus reset registers) after them, and the walk is cut into chains 16 to 19. The ``axi_clk`` flops therefore close chain 19, which ends on the ``axi_clk`` flop nearest its pin and changes clock exactly once. A lockup latch (``DLLx1_ASAP7_75t_R``, named ``scan_lockup_*``) stands there. It is clocked by the launching ``clk`` flop's clock and is open while that clock is low. In shift the divider's gate is open, so ``axi_clk`` follows ``clk`` through the gate and its delay chain, and its registers clock within a few tens of picoseconds of the ``clk`` registers, on either side. The latch holds the launched bit for the half cycle, which covers a skew of either sign up to half the shift period. The latch is placed at the capturing flop, because in functional timing its output has only the half cycle to the next ``axi_clk`` edge, while its input has a whole cycle for the long hop.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -313,7 +313,7 @@ Clock tree
 
 A scripted H-tree (flow/corsica_pb/cts.tcl) carries ``clk`` on M6 and M7 to five taps, the clock pins of the four banks and of the allocator. The root buffer stands in the channel row above the allocator on the die's vertical center line. Its net runs down to the die's center and out along the bar of the H to one node buffer in each bank column, at the middle of the strip, and each node drives the clock pins of its column's two banks, which lie symmetric about it. The allocator's pin, just under the root, hangs on a branch buffer that gets delay cells until its tap is no earlier than the banks'. The root's net is a non-leaf clock net, which the router keeps on M6 and M7. The stage finds every object by query and builds the tree afresh on every run.
 
-The top's own registers and clock gates are clocked by the tool's tree, with the clock gates held in place while it is built, because its cloning of gates fails on this netlist. That tree hangs on one head buffer at the ``clk`` port, and delay buffers in front of the head bring the top's registers up to 10 ps before the partitions' register arrival (tap arrival plus each partition's own mean latency, which its views carry), within the 10 ps below: the top launches the write data that reach the east banks' pins last, and on the routed top of run budget-views its registers clocked 14 ps after the partitions' mean, 6 ps later than the tree stage's estimate. A chain buffer stays only if it brings the mean nearer that target: one buffer with its wire moved the mean by 39 ps, more than the gap it was added for. ``axi_clk`` has its own tree from the divider's clock gate, which hangs on the head buffer's net, since the tool balances the gated branches of ``clk`` and the tree of ``axi_clk`` each on its own. Latencies are read one corner a session, because a session with both corners mixes them for the divided clock.
+The top's own registers and clock gates are clocked by the tool's tree, with the clock gates held in place while it is built, because its cloning of gates fails on this netlist. That tree hangs on one head buffer at the ``clk`` port, and delay buffers in front of the head bring the top's registers up to 10 ps before the partitions' register arrival (tap arrival plus each partition's own mean latency, which its views carry), within the 10 ps below: the top launches the write data that reach the east banks' pins last, and on the routed top of run budget-views its registers clocked 14 ps after the partitions' mean, 6 ps later than the tree stage's estimate. A chain buffer stays only if it brings the mean nearer that target: one buffer with its wire moved the mean by 39 ps, more than the gap it was added for. ``axi_clk`` has its own tree from the divider's clock gate, which hangs on the head buffer's net, since the tool balances the gated branches of ``clk`` and the tree of ``axi_clk`` each on its own. The tool's ``clk`` trees carry its balancing chains and the gate's tree does not, so a delay chain behind the gate brings the mean of the ``axi_clk`` registers to 10 ps before that of the top's ``clk`` registers at SS. Without it the bus registers clocked 166 ps ahead of the core registers (320.3 against 486.3 ps, run top-end-to-end's placement at the tree stage), and the configuration registers' paths into the core's comparators missed hold by 107.4 ps after the stage's repair. The chain stands behind the gate, where it is part of ``axi_clk``'s own tree and each corner times it. A session with both corners mixes the corners in the divided clock's source latency up to the gate, which read a chain in front of the gate 63 ps too late at FF, and reads the mean behind it about 12 ps early at SS. The stage therefore sizes the chain in its own session and corrects it from a session with the slow corner alone. Latencies are read one corner a session for the same reason. The gate joins the head's net before the delay buffers in front of the head are sized, so that the top's mean counts its registers. The tool leaves a few registers on its upper nets, which its own repair then buffers with plain buffers. A register or latch whose clock pin lies more than 50 um from its net's driver and sees more than 45 ps of clock slew at SS is moved to the nearest leaf net with the same clock gate above it (or none) and the same inversions, if that leaf's driver is within 50 um, and otherwise gets a ``BUFx4`` leaf of its own midway between the net's driver and the register. In run eco-reference three such pins, 67 to 80 um from their drivers, took up to 75.5 ps of clock slew at TT against the 60 ps allowed.
 
 The budget counts each level's registers as a mean arrival and two tails about it, because the skew limit spans the hierarchy: the latest register of any level against the earliest of any other. A tree that meets a mean still spreads its registers, and in run eco-estimate the allocator's late tail of about 55 ps, the top's early tail of about 25 ps and the top's 30 ps offset from the partitions alone came to more than the 100 ps limit. Every figure is a derated arrival from the ``clk`` port, read in flat timing on the final databases as the target scripts read them (``scripts/targets/insertion_delay.py`` and ``skew.py``): the insertion delay is the latest register's late arrival, and the skew compares the latest and the earliest register under one derate, for each clock and at both corners. A partition's register mean is its tap arrival plus the partition's own mean latency behind its clock pin, and the partitions' mean is the mean over all their registers. The flow balances the levels on the sign-off helper's mean (``mean_clock_arrival``), which takes each register midway between its early and late arrival and so lies about 20 ps before the late mean at SS (the bank: 247.1 against 266.3 ps in run bank-guard); equal means of that kind give equal late means, and the window above applies to either.
 
@@ -341,8 +341,10 @@ The budget counts each level's registers as a mean arrival and two tails about i
      - 535 + 40 = 575 ps, against 595 ps
    * - flop skew across the hierarchy
      - 575 less (515 - 25) = 85 ps, against 100 ps
-   * - ``axi_clk``: port to its latest register, through the divider's gate and its own tree
-     - at most 600 ps, against 714 ps
+   * - ``axi_clk``: its register mean against the top's ``clk`` register mean
+     - 10 ps before
+   * - ``axi_clk``: port to its latest register, through the divider's gate, its chain and its own tree
+     - 535 + 10 - 10 + 40 = 575 ps, against 714 ps
    * - ``axi_clk``: skew among its own registers
      - at most 85 ps
 

@@ -86,6 +86,172 @@ foreach inst $gates {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
+# registers far from their clock driver
+# The tool leaves a few registers on its upper nets, whose wires its own
+# repair then buffered with plain buffers. On run eco-reference's finished
+# top, gen_ingress[0]'s waited_event hung 79.7 um from such a buffer and
+# took 75.5 ps of clock slew at TT at sign-off (60 ps allowed). A register
+# or latch whose clock pin lies more than far_sink_limit from its net's
+# driver and whose clock slew is over far_sink_slew at SS moves to the
+# nearest leaf net (a net driven by one of the tree's clock buffers with a
+# register on it) under the same clock gate, or under none, with the same
+# number of inversions, if that leaf's driver is within far_sink_limit of
+# it. The others get a leaf buffer of their own, one for the far registers
+# of a net that lie within far_sink_reach of each other, midway between
+# the net's driver and them, so that neither its input nor its output wire
+# is the whole span. Far registers with a sharp clock keep their place,
+# since a new leaf only delays them. Clock gates keep their place in the
+# tree.
+set far_sink_limit 50.0
+set far_sink_reach 30.0
+set far_sink_slew 45.0
+estimate_parasitics -placement
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# the first clock gate above a net (or the root) and the inversions on the way
+proc clock_ancestry {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      return [list root $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [$inst isBlock]} {
+      return [list [$inst getName] $inversions]
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return [list [$inst getName] $inversions]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [list [$inst getName] $inversions]
+    }
+    set net [$input getNet]
+  }
+  error "cts: clock path deeper than 64 cells above [$net getName]"
+}
+proc far_distance {a b} {
+  return [microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+}
+set clock_leaf_masters $clock_buffers
+set leaves {}
+set far_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_at [center [[$driver getInst] getBBox]]
+  set is_leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set at [center [$inst getBBox]]
+    set distance [far_distance $at $driver_at]
+    if {$distance > $far_sink_limit} {
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[get_property $pin slew_max_rise] > $far_sink_slew} {
+        lappend far_sinks [list $iterm $net $at $distance $driver_at]
+      }
+    } else {
+      set is_leaf 1
+    }
+  }
+  if {$is_leaf && [[[$driver getInst] getMaster] getName] in $clock_leaf_masters} {
+    lappend leaves [list $net $driver_at [clock_ancestry $net]]
+  }
+}
+set moved 0
+set unplaced {}
+foreach entry $far_sinks {
+  lassign $entry iterm net at distance driver_at
+  set ancestry [clock_ancestry $net]
+  set best ""
+  set best_distance $far_sink_limit
+  foreach leaf $leaves {
+    lassign $leaf leaf_net leaf_at leaf_ancestry
+    if {$leaf_net eq $net || $leaf_ancestry ne $ancestry} {
+      continue
+    }
+    set d [far_distance $at $leaf_at]
+    if {$d < $best_distance} {
+      set best $leaf_net
+      set best_distance $d
+    }
+  }
+  set name [[$iterm getInst] getName]
+  if {$best eq ""} {
+    lappend unplaced $entry
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  incr moved
+  puts [format "cts: %s moved from %.1f um to %.1f um of its clock driver, onto %s" $name $distance $best_distance [$best getName]]
+}
+# leaf buffers of their own
+set far_leaf_master [$db findMaster [lindex $clock_buffers 0]]
+set far_groups {}
+foreach entry $unplaced {
+  lassign $entry iterm net at distance driver_at
+  set placed 0
+  for {set k 0} {$k < [llength $far_groups]} {incr k} {
+    lassign [lindex $far_groups $k] group_net group_at members group_driver
+    if {$group_net eq $net && [far_distance $at $group_at] < $far_sink_reach} {
+      lappend members $entry
+      lset far_groups $k [list $group_net $group_at $members $group_driver]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend far_groups [list $net $at [list $entry] $driver_at]
+  }
+}
+set index 0
+foreach group $far_groups {
+  lassign $group net at members group_driver
+  set buffer [odb::dbInst_create $block $far_leaf_master clk_far_leaf_$index]
+  set leaf_net [odb::dbNet_create $block clknet_far_leaf_$index]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf_net
+  set xs {}
+  set ys {}
+  foreach entry $members {
+    lassign $entry iterm - member_at distance -
+    $iterm disconnect
+    $iterm connect $leaf_net
+    lappend xs [lindex $member_at 0]
+    lappend ys [lindex $member_at 1]
+    puts [format "cts: %s, %.1f um from its clock driver, on leaf buffer clk_far_leaf_%d" [[$iterm getInst] getName] $distance $index]
+  }
+  $buffer setLocation [expr {round(([mean $xs] + [lindex $group_driver 0]) / 2)}] \
+    [expr {round(([mean $ys] + [lindex $group_driver 1]) / 2)}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "cts: [llength $far_sinks] registers far from their clock driver, $moved moved to a leaf, [llength $unplaced] on $index leaf buffers of their own"
+
 
 # H-tree
 # The root stands in the channel row above the allocator on the die's
@@ -262,6 +428,24 @@ foreach iterm [$clock_net getITerms] {
 [$head findITerm A] connect $clock_net
 [$head findITerm Y] connect $head_net
 
+# divided clock
+# The tool balances the gated branches of clk and the tree of axi_clk each
+# on its own, which left the divider's gate at the end of a long branch
+# (667 ps) and the bus registers 560 ps behind the core registers. The gate
+# is taken onto the head's net instead, ahead of the top's chain, which
+# then counts the gate's registers in its mean.
+set gate_clock [$divider_gate findITerm CLK]
+set old_net [$gate_clock getNet]
+$gate_clock disconnect
+$gate_clock connect $head_net
+if {[llength [$old_net getITerms]] == 1} {
+  set old_driver [[lindex [$old_net getITerms] 0] getInst]
+  puts "removed [$old_driver getName], which drove only the divider's gate"
+  odb::dbInst_destroy $old_driver
+  odb::dbNet_destroy $old_net
+}
+estimate_parasitics -placement
+
 proc insert_ahead {target name} {
   global block chain_master
   set input [$target findITerm A]
@@ -331,24 +515,103 @@ while {1} {
   incr chain
 }
 
-# divided clock
-# The tool balances the gated branches of clk and the tree of axi_clk each
-# on its own, which left the divider's gate at the end of a long branch
-# (667 ps) and the bus registers 560 ps behind the core registers. The gate
-# is taken onto the head's net instead. A delay chain in front of it, sized
-# on this session's two-corner latencies, overshot by 12 buffers, so none
-# is added.
-set gate_clock [$divider_gate findITerm CLK]
-set old_net [$gate_clock getNet]
-$gate_clock disconnect
-$gate_clock connect $head_net
-if {[llength [$old_net getITerms]] == 1} {
-  set old_driver [[lindex [$old_net getITerms] 0] getInst]
-  puts "removed [$old_driver getName], which drove only the divider's gate"
-  odb::dbInst_destroy $old_driver
-  odb::dbNet_destroy $old_net
+
+# divider delay
+# The tool's clk trees carry its balancing chains and the divider's gate
+# tree does not, so the bus registers clocked 166 ps ahead of the core
+# registers at SS (320.3 against 486.3 ps, read one corner a session, on
+# run top-end-to-end's placement), and the configuration paths into the
+# core's comparators missed hold by 107.4 ps after the tree stage's repair.
+# A delay chain behind the gate, where it belongs to axi_clk's own tree and
+# each corner times it, brings the bus registers' mean to divider_offset
+# from the core registers'. In this session the divided clock's source
+# latency up to the gate mixes the corners, which misreads its mean by
+# about 12 ps at SS, so the chain is sized here and corrected from a
+# session with the slow corner alone (divider_offset.tcl).
+set divider_offset -10.0
+set divider_chain {}
+set divider_step 22.0
+set divider_output [$divider_gate findITerm GCLK]
+lassign [$divider_gate getLocation] divider_x divider_y
+proc divider_add {} {
+  global block chain_master divider_chain divider_output divider_x divider_y
+  set upstream [$divider_output getNet]
+  set index [llength $divider_chain]
+  set buffer [odb::dbInst_create $block $chain_master clk_divider_chain_$index]
+  set net [new_clock_net clk_divider_chain_${index}_out]
+  foreach iterm [$upstream getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $divider_x [expr {$divider_y + [dbu 0.27]}]
+  $buffer setPlacementStatus PLACED
+  lappend divider_chain $buffer
+  set divider_output [$buffer findITerm Y]
 }
-estimate_parasitics -placement
+proc divider_remove {} {
+  global divider_chain divider_output
+  set buffer [lindex $divider_chain end]
+  set output_net [[$buffer findITerm Y] getNet]
+  set input_net [[$buffer findITerm A] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  set divider_chain [lrange $divider_chain 0 end-1]
+  set divider_output [lindex [$input_net getITerms] 0]
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set divider_output $iterm
+    }
+  }
+}
+set last_mean ""
+while {[llength $divider_chain] < 16} {
+  set axi_mean [mean_clock_arrival axi_clk slow]
+  set core_mean [mean_clock_arrival clk slow]
+  if {$last_mean ne ""} {
+    set divider_step [expr {$axi_mean - $last_mean}]
+  }
+  set gap [expr {$core_mean + $divider_offset - $axi_mean}]
+  puts [format "axi_clk registers at %.1f ps, clk registers at %.1f ps (target %+.1f ps), %d divider chain buffers" \
+    $axi_mean $core_mean $divider_offset [llength $divider_chain]]
+  if {$gap < $divider_step / 2} {
+    break
+  }
+  set last_mean $axi_mean
+  divider_add
+  detailed_placement
+  estimate_parasitics -placement
+}
+write_db $build_dir/4_cts_divider.odb
+set check [exec -ignorestderr openroad -no_init -no_splash -exit -log $build_dir/4_cts_divider.log flow/corsica_pb/divider_offset.tcl]
+if {![regexp {divider offset: clk ([-0-9.]+) axi_clk ([-0-9.]+)} $check -> core_slow axi_slow]} {
+  error "cts: no divider offset from divider_offset.tcl"
+}
+set correction [expr {round(($core_slow + $divider_offset - $axi_slow) / $divider_step)}]
+puts [format "divider chain: slow corner alone reads axi_clk at %.1f ps and clk at %.1f ps, %+d buffers of %.1f ps" \
+  $axi_slow $core_slow $correction $divider_step]
+for {set k 0} {$k < abs($correction)} {incr k} {
+  if {$correction > 0} {
+    divider_add
+  } elseif {[llength $divider_chain] > 0} {
+    divider_remove
+  }
+}
+if {$correction != 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+file delete $build_dir/4_cts_divider.odb
+set divider_chain [llength $divider_chain]
 
 # constraints against the built tree
 read_constraints
@@ -391,7 +654,7 @@ foreach corner $corners property {arrival_max_rise arrival_min_rise} {
   puts $channel [format "%s: clk registers at %.1f ps, axi_clk registers at %.1f ps, partition registers at %.1f ps" \
     $corner [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner] [partition_register_mean $corner $property]]
 }
-puts $channel "allocator branch delay cells: $delays, top tree chain buffers: $chain"
+puts $channel "allocator branch delay cells: $delays, top tree chain buffers: $chain, divider chain buffers: $divider_chain"
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

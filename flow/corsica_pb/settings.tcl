@@ -87,7 +87,13 @@ set west_free_width 43.0
 # with the common clusters (60 um across) a leaf that carried the slot
 # selects took 113 ps for 24 sinks and clocked them 87 ps after the banks'
 # register mean (run budget-closure). The top keeps its leaves smaller.
-set clock_tree_options {-sink_clustering_size 20 -sink_clustering_max_diameter 30}
+# The tool buffers its tree's wires every 50 um: left to its default, the
+# upper nets to the strip's west end ran up to 100 um between buffers and
+# the clock nets' repair then split them with plain buffers. On run
+# top-end-to-end's placement, the tree stage put lane 0's select copies at
+# 586.5 ps (late) against a register mean of 486.1 ps at SS and read
+# -76.3 ps of setup, and with the 50 um spacing 575.6 ps and -67.6 ps.
+set clock_tree_options {-sink_clustering_size 20 -sink_clustering_max_diameter 30 -distance_between_buffers 50}
 
 # ECO
 # The ECO stage routes again only the nets of its new and resized cells and

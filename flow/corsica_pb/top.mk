@@ -62,7 +62,8 @@ $(TOP_BUILD)/abstracts/final/%_clock.tcl: build/%/6_final.odb constraints/%.sdc 
 	LEVEL=$* ABSTRACT_STAGE=6_final ABSTRACT_VIEWS=final ABSTRACT_CORNER=fast $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_FF.log $(TOP_FLOW)/abstracts.tcl
 	LEVEL=$* ABSTRACT_STAGE=6_final ABSTRACT_VIEWS=final ABSTRACT_CORNER=typical $(OPENROAD) -no_init -no_splash -exit -log $(@D)/$*_TT.log $(TOP_FLOW)/abstracts.tcl
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BUILT_VIEWS)
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/divider_offset.tcl \
+  $(TOP_BUILT_VIEWS)
 	$(call run_top,$(@D)/4_cts,$(TOP_FLOW)/cts.tcl)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v constraints/corsica_pb.sdc $(TOP_COMMON) \
