@@ -4,6 +4,7 @@
 # (flow/common/eco_retry.tcl).
 
 source flow/common/eco_retry.tcl
+source flow/corsica_pb/slew_drivers.tcl
 
 # parasitics of new nets
 # The common stage repairs on the extracted parasitics alone, so the nets
@@ -26,7 +27,12 @@ proc repair_design {args} {
     }
     puts "eco: new nets take the placement's estimate, routed nets keep their extraction"
   }
-  return [uplevel 1 [list eco_repair_design_extracted {*}$args]]
+  set failed [catch {uplevel 1 [list eco_repair_design_extracted {*}$args]} message]
+  upsize_slew_drivers
+  if {$failed} {
+    error $message
+  }
+  return $message
 }
 
 source flow/corsica_pb/hold_trim.tcl

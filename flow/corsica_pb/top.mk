@@ -116,7 +116,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/detail_route.tc
 # The last violations are repaired on the extracted routed database, by the
 # common stage with the top's retry of the router (eco.tcl).
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/eco.tcl flow/common/extract_routed.tcl \
-  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/hold_trim.tcl flow/common/eco_retry.tcl
+  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/hold_trim.tcl flow/common/eco_retry.tcl $(TOP_FLOW)/slew_drivers.tcl
 	$(call run_top,$(@D)/5_3_eco,$(TOP_FLOW)/eco.tcl)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/final.tcl
