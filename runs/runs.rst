@@ -522,6 +522,26 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 0
      - not run
      - not read
+   * - alloc-closure2
+     - 347096d on alloc-clock's placement (c4ffc30)
+     - ``corsica_alloc``
+     - detailed route; ECO trials stopped
+     - -3.3 (CTS), -1.4 (GRT), -15.5 (routed)
+     - -337.9 (routed)
+     - -23.2 (FF) routed
+     - 0
+     - 1 (V4 cut spacing at a macro pin edge)
+     - 7,114.2 (CTS)
+   * - alloc-eco-reroute
+     - 9a24dd5 (ECO, every net routed again) on alloc-closure2's routed database (347096d)
+     - ``corsica_alloc``
+     - sign-off (SIGNOFF FAIL)
+     - -15.5 (routed), -28.8 (sign-off, ``func``)
+     - -337.9 (routed), -298.6 (sign-off)
+     - -23.2 (FF) routed; -0.4 (FF) at sign-off
+     - 0
+     - 0 router violations (an ECO that kept unchanged nets ended at 539)
+     - 7,158.9
 
 Records of the runs that decided something:
 
@@ -559,5 +579,7 @@ Records of the runs that decided something:
 * ``alloc-clock.rst``: the allocator's tree rebuilt with its clock gates on a level of their own and its pointer selects held at the write pins, which cleared its clock slew and M4 short and brought its mean latency to 275.2 ps
 * ``bank-outline-1.rst`` to ``bank-outline-3.rst``: three attempts at the bank's 55% outline, each judged at global route with its congestion map
 * ``bank-guard.rst``: the bank rebuilt with its checks armed after four cycles of reset, and its sign-off
+* ``alloc-closure2.rst``: the allocator's loop gates cloned per leaf and its ECO stage on kept routes, to a detailed route
+* ``alloc-eco-reroute.rst``: that routed allocator through the ECO stage twice (kept nets, then every net routed again) and its sign-off, with the macro clock branch traced
 
 The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the final database of run eco-reference's top, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
