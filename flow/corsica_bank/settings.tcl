@@ -16,6 +16,7 @@ set target_utilization 0.55
 set max_utilization 0.65
 set macro_halo 2.0
 set macro_channel 16.0
+set pin_edge_keepout 0.4
 
 # routing layers
 set min_routing_layer M2
