@@ -56,7 +56,7 @@ if {[info exists grt_repair] && $grt_repair} {
   set overflow 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -global_routing
-    repair_design
+    repair_design {*}[expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
     if {$setup_margin > 0} {
       repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
     } else {

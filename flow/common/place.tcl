@@ -92,8 +92,11 @@ if {$buffer_ports} {
 }
 
 # electrical repair
+# A level may cap its wires' length (settings.tcl: max_wire_length), which
+# the slew limit alone leaves long where a net crosses the level.
+set wire_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
 estimate_parasitics -placement
-repair_design
+repair_design {*}$wire_limit
 detailed_placement
 
 # buffers at the remaining ports
