@@ -17,13 +17,6 @@ set macro_channel 12.0
 set macro_row {R0 MY R0 MY}
 set pin_edge_keepout 0.4
 
-# electrical repair
-# The loop's requests enter at the west edge and run to the groups across
-# the allocator: in run alloc-eco-reroute request[2]'s INVx8 drove 92 um
-# unbuffered to group 2, 109.2 ps to its head gate's enable logic, on the
-# worst setup path (-28.8 ps at sign-off).
-set max_wire_length 60
-
 # routing layers
 set min_routing_layer M2
 set max_routing_layer M5
@@ -103,7 +96,3 @@ set split_gate_master ICGx3_ASAP7_75t_L
 # The macro branch set to lead by 60 ps led by 92 ps at sign-off, which cut
 # the write data's path into the macro, so the tree aims at 30 ps.
 set macro_clock_lead 30.0
-# Each macro clock pin takes 25 fF. A BUFx4 leaf drove it in 68 to 82 ps
-# with 86 ps of slew at SS (run alloc-eco-reroute), and at FF group 2's
-# macro then clocked 37 ps after the register that launches its write data.
-set macro_clock_buffer BUFx12_ASAP7_75t_$primary_suffix
