@@ -542,6 +542,16 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 0
      - 0 router violations (an ECO that kept unchanged nets ended at 539)
      - 7,158.9
+   * - alloc-wirecap
+     - e99f772 (from synthesis, 4 threads)
+     - ``corsica_alloc``
+     - global route (stopped)
+     - +0.7 (placed), +1.3 (CTS), -15.7 (GRT, first repair round)
+     - 0 (placed), 0 (CTS), -15.7 (GRT)
+     - +21.0 (SS) and +5.6 (FF) after CTS
+     - 43 gcells at the first route
+     - not run
+     - 7,185.5 (CTS)
 
 Records of the runs that decided something:
 
@@ -581,5 +591,6 @@ Records of the runs that decided something:
 * ``bank-guard.rst``: the bank rebuilt with its checks armed after four cycles of reset, and its sign-off
 * ``alloc-closure2.rst``: the allocator's loop gates cloned per leaf and its ECO stage on kept routes, to a detailed route
 * ``alloc-eco-reroute.rst``: that routed allocator through the ECO stage twice (kept nets, then every net routed again) and its sign-off, with the macro clock branch traced
+* ``alloc-wirecap.rst``: the allocator's wires capped at 60 um against its long request net, stopped when its global route overflowed at the free lists' corners
 
 The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the final database of run eco-reference's top, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
