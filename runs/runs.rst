@@ -552,6 +552,36 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 43 gcells at the first route
      - not run
      - 7,185.5 (CTS)
+   * - bank-rebuild
+     - e2f8a77 (make bank-final from an empty folder, 4 threads)
+     - ``corsica_bank``
+     - final (not signed off)
+     - -5.6 (GRT), -1.3 (ECO), -0.9 (final)
+     - -5.6 (GRT), -0.9 (final)
+     - +27.4 (SS) and +5.9 (FF) after ECO
+     - 0
+     - 1 (M4 short at a macro pin edge)
+     - 1,788.0 (CTS)
+   * - bank-keepout
+     - def8730 (make bank-final from an empty folder, 4 threads)
+     - ``corsica_bank``
+     - final
+     - -5.6 (GRT), +2.1 (ECO), +1.6 (final)
+     - -5.6 (GRT), 0 (final)
+     - +26.1 (SS) and +5.7 (FF) after the final stage
+     - 0
+     - 0
+     - 1,788.0 (CTS)
+   * - top-end-to-end
+     - e2f8a77 (to placement), 6adcdb3 (tree), 74ce5e1 (later stages); 8 threads
+     - ``corsica_pb``
+     - ECO (under way)
+     - -6.0 (placed), -49.1 (CTS), -33.4 (GRT), -46.0 (routed)
+     - -9,503.6 (CTS), -1,495.4 (GRT), -2,192.0 (routed)
+     - +9.9 (SS) and +7.9 (FF) after CTS; +0.8 and +5.0 after GRT; -10.1 and -35.0 routed
+     - 0
+     - 0 after the detailed route
+     - 6,647.9 (CTS)
 
 Records of the runs that decided something:
 
@@ -592,5 +622,7 @@ Records of the runs that decided something:
 * ``alloc-closure2.rst``: the allocator's loop gates cloned per leaf and its ECO stage on kept routes, to a detailed route
 * ``alloc-eco-reroute.rst``: that routed allocator through the ECO stage twice (kept nets, then every net routed again) and its sign-off, with the macro clock branch traced
 * ``alloc-wirecap.rst``: the allocator's wires capped at 60 um against its long request net, stopped when its global route overflowed at the free lists' corners
+* ``bank-keepout.rst``: the bank built by the committed flow from an empty folder, its M4 short at a macro pin edge, and V4 kept off the pin edges
+* ``top-end-to-end.rst``: the top built in one run by the current flow on the rebuilt partitions, with the divider delay chain, far-sink leaves and the tree buffered every 50 um
 
 The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the final database of run eco-reference's top, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
