@@ -59,7 +59,8 @@ build/%/1_synth.v: build/%/1_synth.sha256
 	LEVEL=$* $(YOSYS) -q -l $(@D)/1_synth.log -c flow/common/synth.tcl
 
 build/%/2_floorplan.sha256: build/%/1_synth.v constraints/%.sdc $(COMMON) flow/common/floorplan.tcl \
-  flow/common/scan_swap.tcl flow/%/settings.tcl flow/%/macros.tcl flow/%/pins.tcl flow/%/grid.tcl FORCE
+  flow/common/scan_swap.tcl flow/common/pin_edge_keepout.tcl flow/%/settings.tcl flow/%/macros.tcl flow/%/pins.tcl \
+  flow/%/grid.tcl FORCE
 	$(hash_inputs)
 build/%/2_floorplan.odb: build/%/2_floorplan.sha256
 	$(call run_openroad,$*,$(@D)/2_floorplan,flow/common/floorplan.tcl)

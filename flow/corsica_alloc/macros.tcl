@@ -42,20 +42,5 @@ foreach group {1 0 3 2} orientation $macro_row x $macro_x {
 }
 
 # pin edges
-# The pins are 24 nm squares on M4 at the macro's edge, with the macro's M4
-# obstruction 76 nm behind them. A via dropped from M5 over that edge put
-# its M4 pad into the obstruction (one short in two routed runs), so V4 is
-# kept out of a strip inside each pin edge and the pins are met on M4 from
-# the channel.
-set via_layer [[$db getTech] findLayer V4]
-foreach group {1 0 3 2} orientation $macro_row {
-  set box [[dict get $groups $group] getBBox]
-  if {$orientation eq "MY"} {
-    set strip_x1 [$box xMax]
-    set strip_x0 [expr {$strip_x1 - [dbu $pin_edge_keepout]}]
-  } else {
-    set strip_x0 [$box xMin]
-    set strip_x1 [expr {$strip_x0 + [dbu $pin_edge_keepout]}]
-  }
-  odb::dbObstruction_create $block $via_layer $strip_x0 [$box yMin] $strip_x1 [$box yMax]
-}
+source flow/common/pin_edge_keepout.tcl
+keep_vias_off_pin_edges [lmap group {1 0 3 2} {dict get $groups $group}]

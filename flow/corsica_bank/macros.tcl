@@ -41,34 +41,12 @@ foreach subbank [lsort -integer [dict keys $pairs]] {
 }
 
 # pin edges
-# The macros' M4 pins stand at their edge with the M4 obstruction just
-# behind them. The bank of commit 6adcdb3 ended its ECO stage with one M4
-# short 0.28 um inside sub-bank 3's low-half pin edge, as the allocator had
-# before its keep-out, so V4 is kept out of a strip inside each pin edge and
-# the pins are met on M4 from the channel.
-set via_layer [[$db getTech] findLayer V4]
+source flow/common/pin_edge_keepout.tcl
+set macros {}
 foreach subbank [lsort -integer [dict keys $pairs]] {
-  foreach half {low high} {
-    set inst [dict get $pairs $subbank $half]
-    set box [$inst getBBox]
-    set pin_x {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-        set pin_box [$iterm getBBox]
-        lappend pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-      }
-    }
-    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x] > $middle} {
-      set strip_x1 [$box xMax]
-      set strip_x0 [expr {$strip_x1 - [dbu $pin_edge_keepout]}]
-    } else {
-      set strip_x0 [$box xMin]
-      set strip_x1 [expr {$strip_x0 + [dbu $pin_edge_keepout]}]
-    }
-    odb::dbObstruction_create $block $via_layer $strip_x0 [$box yMin] $strip_x1 [$box yMax]
-  }
+  lappend macros [dict get $pairs $subbank low] [dict get $pairs $subbank high]
 }
+keep_vias_off_pin_edges $macros
 
 # channel blockages
 # Cells left free in the channels and beside the outer macros are drawn to
