@@ -446,6 +446,21 @@ if {[llength [$old_net getITerms]] == 1} {
 }
 estimate_parasitics -placement
 
+# a chain buffer's loads back on its input net
+proc remove_chain_buffer {buffer} {
+  set output_net [[$buffer findITerm Y] getNet]
+  set input_net [[$buffer findITerm A] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  return $input_net
+}
+
 proc insert_ahead {target name} {
   global block chain_master
   set input [$target findITerm A]
@@ -488,18 +503,8 @@ while {1} {
   puts [format "top registers at %.1f ps, target %.1f ps (the partitions' mean %+.1f ps), %d chain buffers" $top_mean $target $top_register_offset $chain]
   if {$last_gap ne "" && abs($gap) > abs($last_gap)} {
     # take the last buffer out again
-    set buffer $tree_root
-    set output_net [[$buffer findITerm Y] getNet]
-    set input_net [[$buffer findITerm A] getNet]
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm getInst] ne $buffer} {
-        $iterm disconnect
-        $iterm connect $input_net
-      }
-    }
+    remove_chain_buffer $tree_root
     set tree_root $previous_root
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output_net
     incr chain -1
     estimate_parasitics -placement
     puts [format "top registers at %.1f ps with the last chain buffer taken out again, %d chain buffers" \
@@ -554,17 +559,7 @@ proc divider_add {} {
 }
 proc divider_remove {} {
   global divider_chain divider_output
-  set buffer [lindex $divider_chain end]
-  set output_net [[$buffer findITerm Y] getNet]
-  set input_net [[$buffer findITerm A] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output_net
+  set input_net [remove_chain_buffer [lindex $divider_chain end]]
   set divider_chain [lrange $divider_chain 0 end-1]
   set divider_output [lindex [$input_net getITerms] 0]
   foreach iterm [$input_net getITerms] {
