@@ -54,3 +54,5 @@ Built from an empty build folder by ``make bank-final`` in a checkout of commit 
    * - final, flow's mode
      - -0.9 ps
      - +1.6 ps setup, hold +26.1 ps at SS and +5.7 ps at FF
+
+Sign-off (``signoff run signoff/corsica_bank.toml -j 4`` in the run's checkout): SIGNOFF FAIL, 26 passed, open: the area goal. Routing passes with 0 violations, as do DRC, LVS, IR drop, clocks and the gate simulations. Setup misses by 0.9 ps at SS on 2 of 5,422 endpoints (1.1 ps in all), ``rst_n`` into ``gen_output[3].select_enable_q``, a path that the flow's final stage read at +1.6 ps. Cell area 1,653.9 um2, power 65.0 mW. The miss is not listed in signoff/pending, since the top is built on run bank-guard's bank, whose sign-off has no such miss; a listed row would fail that sign-off as a row under which nothing fails. It stays open for the bank's next build.

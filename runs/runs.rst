@@ -565,8 +565,8 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
    * - bank-keepout
      - def8730 (make bank-final from an empty folder, 4 threads)
      - ``corsica_bank``
-     - final
-     - -5.6 (GRT), +2.1 (ECO), +1.6 (final)
+     - sign-off (SIGNOFF FAIL: setup -0.9 ps; goal open)
+     - -5.6 (GRT), +2.1 (ECO), +1.6 (final), -0.9 (sign-off)
      - -5.6 (GRT), 0 (final)
      - +26.1 (SS) and +5.7 (FF) after the final stage
      - 0
