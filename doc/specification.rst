@@ -313,7 +313,7 @@ Clock tree
 
 A scripted H-tree (flow/corsica_pb/cts.tcl) carries ``clk`` on M6 and M7 to five taps, the clock pins of the four banks and of the allocator. The root buffer stands in the channel row above the allocator on the die's vertical center line. Its net runs down to the die's center and out along the bar of the H to one node buffer in each bank column, at the middle of the strip, and each node drives the clock pins of its column's two banks, which lie symmetric about it. The allocator's pin, just under the root, hangs on a branch buffer that gets delay cells until its tap is no earlier than the banks'. The root's net is a non-leaf clock net, which the router keeps on M6 and M7. The stage finds every object by query and builds the tree afresh on every run.
 
-The top's own registers and clock gates are clocked by the tool's tree, with the clock gates held in place while it is built, because its cloning of gates fails on this netlist. That tree hangs on one head buffer at the ``clk`` port, and delay buffers in front of the head bring the top's registers up to 10 ps before the partitions' register arrival (tap arrival plus each partition's own mean latency, which its views carry), within the 10 ps below: the top launches the write data that reach the east banks' pins last, and on the routed top of run budget-views its registers clocked 14 ps after the partitions' mean, 6 ps later than the tree stage's estimate. A chain buffer stays only if it brings the mean nearer that target: one buffer with its wire moved the mean by 39 ps, more than the gap it was added for. ``axi_clk`` has its own tree from the divider's clock gate, which hangs on the head buffer's net, since the tool balances the gated branches of ``clk`` and the tree of ``axi_clk`` each on its own. The tool's ``clk`` trees carry its balancing chains and the gate's tree does not, so a delay chain behind the gate brings the mean of the ``axi_clk`` registers to 10 ps before that of the top's ``clk`` registers at SS. Without it the bus registers clocked 166 ps ahead of the core registers (320.3 against 486.3 ps, run top-end-to-end's placement at the tree stage), and the configuration registers' paths into the core's comparators missed hold by 107.4 ps after the stage's repair. The chain stands behind the gate, where it is part of ``axi_clk``'s own tree and each corner times it. A session with both corners mixes the corners in the divided clock's source latency up to the gate, which read a chain in front of the gate 63 ps too late at FF, and reads the mean behind it about 12 ps early at SS. The stage therefore sizes the chain in its own session and corrects it from a session with the slow corner alone. Latencies are read one corner a session for the same reason. The gate joins the head's net before the delay buffers in front of the head are sized, so that the top's mean counts its registers. The tool leaves a few registers on its upper nets, which its own repair then buffers with plain buffers. A register or latch whose clock pin lies more than 50 um from its net's driver and sees more than 45 ps of clock slew at SS is moved to the nearest leaf net with the same clock gate above it (or none) and the same inversions, if that leaf's driver is within 50 um, and otherwise gets a ``BUFx4`` leaf of its own midway between the net's driver and the register. In run eco-reference three such pins, 67 to 80 um from their drivers, took up to 75.5 ps of clock slew at TT against the 60 ps allowed.
+The top's own registers and clock gates are clocked by the tool's tree, with the clock gates held in place while it is built, because its cloning of gates fails on this netlist. That tree hangs on one head buffer at the ``clk`` port, and delay buffers in front of the head bring the top's registers up to 10 ps before the partitions' register arrival (tap arrival plus each partition's own mean latency, which its views carry), within the 10 ps below: the top launches the write data that reach the east banks' pins last, and on the routed top of run budget-views its registers clocked 14 ps after the partitions' mean, 6 ps later than the tree stage's estimate. A chain buffer stays only if it brings the mean nearer that target: one buffer with its wire moved the mean by 39 ps, more than the gap it was added for. ``axi_clk`` has its own tree from the divider's clock gate, which hangs on the head buffer's net, since the tool balances the gated branches of ``clk`` and the tree of ``axi_clk`` each on its own. The tool's ``clk`` trees carry its balancing chains and the gate's tree does not, so a delay chain behind the gate brings the mean of the ``axi_clk`` registers to 10 ps before that of the top's ``clk`` registers at SS. Without it the bus registers clocked 166 ps ahead of the core registers (320.3 against 486.3 ps, run top-end-to-end's placement at the tree stage), and the configuration registers' paths into the core's comparators missed hold by 107.4 ps after the stage's repair. The chain stands behind the gate, where it is part of ``axi_clk``'s own tree and each corner times it. A session with both corners mixes the corners in the divided clock's source latency up to the gate, which read a chain in front of the gate 63 ps too late at FF, and reads the mean behind it about 12 ps early at SS. The stage therefore sizes the chain in its own session and corrects it from a session with the slow corner alone. Latencies are read one corner a session for the same reason. The gate joins the head's net before the delay buffers in front of the head are sized, so that the top's mean counts its registers. The tool buffers its tree's wires every 50 um: left to its default, its upper nets to the strip's west end ran up to 100 um between buffers, the clock nets' repair then split them with plain buffers, and lane 0's select copies, which launch the write data into the east banks, clocked 100 ps after the register mean at the tree stage (89 ps with the 50 um spacing, run top-end-to-end's placement). The tool also leaves a few registers on its upper nets, which its own repair then buffers with plain buffers. A register or latch whose clock pin lies more than 50 um from its net's driver and sees more than 45 ps of clock slew at SS is moved to the nearest leaf net with the same clock gate above it (or none) and the same inversions, if that leaf's driver is within 50 um, and otherwise gets a ``BUFx4`` leaf of its own midway between the net's driver and the register. In run eco-reference three such pins, 67 to 80 um from their drivers, took up to 75.5 ps of clock slew at TT against the 60 ps allowed.
 
 The budget counts each level's registers as a mean arrival and two tails about it, because the skew limit spans the hierarchy: the latest register of any level against the earliest of any other. A tree that meets a mean still spreads its registers, and in run eco-estimate the allocator's late tail of about 55 ps, the top's early tail of about 25 ps and the top's 30 ps offset from the partitions alone came to more than the 100 ps limit. Every figure is a derated arrival from the ``clk`` port, read in flat timing on the final databases as the target scripts read them (``scripts/targets/insertion_delay.py`` and ``skew.py``): the insertion delay is the latest register's late arrival, and the skew compares the latest and the earliest register under one derate, for each clock and at both corners. A partition's register mean is its tap arrival plus the partition's own mean latency behind its clock pin, and the partitions' mean is the mean over all their registers. The flow balances the levels on the sign-off helper's mean (``mean_clock_arrival``), which takes each register midway between its early and late arrival and so lies about 20 ps before the late mean at SS (the bank: 247.1 against 266.3 ps in run bank-guard); equal means of that kind give equal late means, and the window above applies to either.
 
