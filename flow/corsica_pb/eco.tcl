@@ -1,7 +1,5 @@
-# The top's ECO stage: the common stage (flow/common/eco.tcl), whose
-# detailed route keeps the wires of unchanged nets at the top
-# (settings.tcl: eco_reroute_all 0), with the router's retry for pin access
-# (flow/common/eco_retry.tcl).
+# The top's ECO stage: the common stage (flow/common/eco.tcl) with the
+# router's retry for pin access (flow/common/eco_retry.tcl).
 
 source flow/common/eco_retry.tcl
 source flow/corsica_pb/slew_drivers.tcl

@@ -96,10 +96,15 @@ set west_free_width 43.0
 set clock_tree_options {-sink_clustering_size 20 -sink_clustering_max_diameter 30 -distance_between_buffers 50}
 
 # ECO
-# The ECO stage routes again only the nets of its new and resized cells and
-# the nets whose pins changed: a full reroute of the top took 103 minutes,
-# longer than its first detailed route (run freeze-signoff).
-set eco_reroute_all 0
+# The ECO stage routes every signal net again, although that took 103
+# minutes at the top, longer than its first detailed route (run
+# freeze-signoff). With the unchanged nets kept, the router converged where
+# few cells changed (746 in run eco-reference) but not with many among the
+# kept routes: run top-end-to-end's 1,635 new or resized cells ended at
+# 8,566 violations, unchanged from the router's third pass to its 64th,
+# after 5,113 in run budget-views (2,628 cells) and 539 in the allocator
+# (run alloc-eco-reroute, 945 cells).
+set eco_reroute_all 1
 
 # scan
 # The top's own chains take the last port indices, after the partitions'.
