@@ -66,3 +66,5 @@ It then had 27,656 violations after its first pass, against 21,769 in the first 
 The ECO stage ended after 5,638 s with 8,566 router violations: 27,656 after the first pass, 10,621 after the second and 8,566 from the third pass to the 64th (4,782 shorts, 2,377 end-of-line keep-outs, 609 metal spacings and 798 others, mostly on M2 to M4, about 500 of them against the supply). After the stage the flow read setup -43.6 ps and hold +12.6 ps at SS and -9.7 ps at FF. The database cannot be signed off, so the run has no final database, GDS or sign-off.
 
 The same stall has now been seen three times where the stage kept the unchanged nets and had many cells to place among their routes: run budget-views (2,628 new or resized cells, 5,113 violations), run alloc-eco-reroute's first ECO (945 cells, 539) and this run (1,635 cells, 8,566), each after the pin-access retry had run. Where few cells changed (746 in run eco-reference, 427 in budget-closure) the router converged to 0. The cause inside the router was not found. The top's ECO stage now routes every signal net again (commit of this record), as the partitions' do and as run alloc-eco-reroute's second ECO did, which routed clean; it costs about as long as the first detailed route. The run is to go on from its routed database with that stage.
+
+The ECO stage was run again on the routed database with every signal net routed again (commit 5cba1fd), and made the same 1,635 changes. Its router had 23065, 6056, 4668, 679, 189, 142, 88, 64, 42, 42 violations after its passes when this record was written, about 110 minutes in; the stage had not ended, and the final stage and sign-off had not run.
