@@ -100,6 +100,10 @@ build/%/5_2_route.odb: build/%/5_2_route.sha256
 build/%/5_3_eco.sha256: build/%/5_2_route.odb constraints/%.sdc $(COMMON) flow/%/settings.tcl \
   flow/common/eco.tcl flow/common/extract_routed.tcl FORCE
 	$(hash_inputs)
+# The bank's budget file follows its constraints at every stage that reads them.
+BANK_BUDGET_STAGES = 2_floorplan 3_1_global_place 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
+$(foreach stage,$(BANK_BUDGET_STAGES),build/corsica_bank/$(stage).sha256): constraints/corsica_bank_budgets.sdc
+
 # A level's own ECO settings are inputs of its ECO stage.
 build/corsica_alloc/5_3_eco.sha256: flow/corsica_alloc/eco_settings.tcl flow/corsica_pb/hold_trim.tcl \
   flow/common/eco_retry.tcl

@@ -41,10 +41,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # port budgets
-# Every bank port is registered in the bank and in the top's strip. The top's
-# share of an input is its register, about 100 um of wire and repeaters, 40%
-# of the period. An output must leave the bank within 25% of the period, which
-# leaves 75% for the strip wiring and the top's register setup.
+# Every bank port is registered in the bank and in the top's strip. An input
+# may arrive at 40% of the period, except those that
+# constraints/corsica_bank_budgets.sdc, read after this file at every stage
+# and at sign-off, gives a later arrival by interface. An output must leave
+# the bank within 25% of the period, which leaves 75% for the strip wiring and
+# the top's register setup.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_max [expr {0.40 * $period}]

@@ -1,8 +1,8 @@
-# Port budgets of the bank's inputs, by interface, for sign-off.
-# Sign-off reads this file after constraints/corsica_bank.sdc in both modes.
-# The flow reads only that file, which holds every input to 40% of the
-# period, so the bank is built against a tighter budget than it is judged by.
-# The shares follow from the bank's own paths: each input group may arrive
+# Port budgets of the bank's inputs, by interface.
+# Every stage of the flow and sign-off, in both modes, read this file after
+# constraints/corsica_bank.sdc, so that the bank is built to the budgets by
+# which it is judged. Its input delays replace that file's 40% of the period
+# on the ports named here. The shares follow from the bank's own paths: each input group may arrive
 # as late as leaves its slowest path inside the bank 10 ps of setup slack at
 # the slow corner, rounded down to a whole percent (doc/specification.rst,
 # Partition port budgets). The top keeps the rest for its wires.

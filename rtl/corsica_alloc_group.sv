@@ -220,18 +220,22 @@ module corsica_alloc_group
   end
 
   // The checks hold from the first reset on, since a simulation may start
-  // from random state. The flag drives nothing but the checks, so synthesis
-  // drops it.
+  // from random state. In scan shift every clock gate is open and the state
+  // that they check has no meaning, so they are off while scan_en is high and
+  // from then until the next reset. The flag drives nothing but the checks,
+  // so synthesis drops it.
   logic reset_seen_q = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (scan_en) begin
+      reset_seen_q <= 1'b0;
+    end else if (reset) begin
       reset_seen_q <= 1'b1;
     end
   end
 
   // invariants
-  port_collision: assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(read_enable && write_enable && read_member == write_port_member && read_port_slot == write_port_slot));
-  lane_grant: assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (grant & (grant - 1'b1)) == '0 && (grant == '0) == !available);
+  port_collision: assert property (@(posedge clk) disable iff (reset || scan_en || !reset_seen_q) !(read_enable && write_enable && read_member == write_port_member && read_port_slot == write_port_slot));
+  lane_grant: assert property (@(posedge clk) disable iff (reset || scan_en || !reset_seen_q) (grant & (grant - 1'b1)) == '0 && (grant == '0) == !available);
 
 endmodule

@@ -469,28 +469,32 @@ module corsica_alloc_subbank
   end
 
   // The checks hold from the first reset on, since a simulation may start
-  // from random state. The flag drives nothing but the checks, so synthesis
-  // drops it.
+  // from random state. In scan shift every clock gate is open and the state
+  // that they check has no meaning, so they are off while scan_en is high and
+  // from then until the next reset. The flag drives nothing but the checks,
+  // so synthesis drops it.
   logic reset_seen_q = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (scan_en) begin
+      reset_seen_q <= 1'b0;
+    end else if (reset) begin
       reset_seen_q <= 1'b1;
     end
   end
 
   // invariants
-  one_free_per_subbank: assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (free_match & (free_match - 1'b1)) == '0);
-  one_word_source: assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(fresh_fill && landing) && !(fresh_fill && bypass) && !(landing && bypass));
-  prefetch_overflow: assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !arrival || free_slot);
-  prefetch_ready: assert property (@(posedge clk) disable iff (reset || !reset_seen_q) pointer_ready_q == slot_valid[head_slot]);
-  prefetch_order: assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !slot_valid[!head_slot] || slot_valid[head_slot]);
-  grant_when_ready: assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !granted || pointer_ready_q);
-  arrival_into_empty: assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !arrival || !slot_valid[arrival_slot]);
-  gather_overflow: assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !push || gather_count[push_word] < WORD_COUNT_BITS'(POINTERS_PER_WORD));
-  gather_order: assert property (@(posedge clk) disable iff (reset || !reset_seen_q) gather_count[!gather_head] == '0 || gather_head_full);
-  queue_overflow: assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !write_grant || (write_request && queue_words < (QUEUE_SLOT_BITS+1)'(WORDS_PER_SUBBANK)));
-  queue_underflow: assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !read_grant || (read_request && queue_words != '0));
-  free_count_range: assert property (@(posedge clk) disable iff (reset || !reset_seen_q) free_count_q <= FREE_COUNT_BITS'(CELLS_PER_SUBBANK));
+  one_free_per_subbank: assert property (@(posedge clk) disable iff (reset || scan_en || !reset_seen_q) (free_match & (free_match - 1'b1)) == '0);
+  one_word_source: assert property (@(posedge clk) disable iff (reset || scan_en || !reset_seen_q) !(fresh_fill && landing) && !(fresh_fill && bypass) && !(landing && bypass));
+  prefetch_overflow: assert property (@(posedge clk) disable iff (reset || scan_en || !reset_seen_q) !arrival || free_slot);
+  prefetch_ready: assert property (@(posedge clk) disable iff (reset || scan_en || !reset_seen_q) pointer_ready_q == slot_valid[head_slot]);
+  prefetch_order: assert property (@(posedge clk) disable iff (reset || scan_en || !reset_seen_q) !slot_valid[!head_slot] || slot_valid[head_slot]);
+  grant_when_ready: assert property (@(posedge clk) disable iff (reset || scan_en || !reset_seen_q) !granted || pointer_ready_q);
+  arrival_into_empty: assert property (@(posedge clk) disable iff (reset || scan_en || !reset_seen_q) !arrival || !slot_valid[arrival_slot]);
+  gather_overflow: assert property (@(posedge clk) disable iff (reset || scan_en || !reset_seen_q) !push || gather_count[push_word] < WORD_COUNT_BITS'(POINTERS_PER_WORD));
+  gather_order: assert property (@(posedge clk) disable iff (reset || scan_en || !reset_seen_q) gather_count[!gather_head] == '0 || gather_head_full);
+  queue_overflow: assert property (@(posedge clk) disable iff (reset || scan_en || !reset_seen_q) !write_grant || (write_request && queue_words < (QUEUE_SLOT_BITS+1)'(WORDS_PER_SUBBANK)));
+  queue_underflow: assert property (@(posedge clk) disable iff (reset || scan_en || !reset_seen_q) !read_grant || (read_request && queue_words != '0));
+  free_count_range: assert property (@(posedge clk) disable iff (reset || scan_en || !reset_seen_q) free_count_q <= FREE_COUNT_BITS'(CELLS_PER_SUBBANK));
 
 endmodule

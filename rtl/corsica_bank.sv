@@ -39,8 +39,10 @@ module corsica_bank #(
   // The checks hold from the first reset of at least four cycles, the
   // interface's shortest. From random state the top's reset synchronizer can
   // pass a short low pulse before the real reset, while the top's registers
-  // are still random. The flags drive nothing but the checks, so synthesis
-  // drops them.
+  // are still random. In scan shift every clock gate is open and the state
+  // that they check has no meaning, so they are off while scan_en is high
+  // and from then until the next such reset. The flags drive nothing but the
+  // checks, so synthesis drops them.
   logic [1:0] reset_cycles_q = '0;
   logic       reset_seen_q = 1'b0;
 
@@ -50,7 +52,9 @@ module corsica_bank #(
     end else if (reset_cycles_q != 2'd3) begin
       reset_cycles_q <= reset_cycles_q + 2'd1;
     end
-    if (!reset_n_q && reset_cycles_q == 2'd3) begin
+    if (scan_en) begin
+      reset_seen_q <= 1'b0;
+    end else if (!reset_n_q && reset_cycles_q == 2'd3) begin
       reset_seen_q <= 1'b1;
     end
   end
@@ -175,7 +179,7 @@ module corsica_bank #(
 
     // the allocator keeps writes off the sub-banks being read
     always_ff @(posedge clk) begin
-      if (reset_n_q && reset_seen_q) begin
+      if (reset_n_q && reset_seen_q && !scan_en) begin
         assert (!(write_enable_q[j] && read_active))
           else $error("read and write on sub-bank %0d", j);
         assert ($countones({read_hit[3][j], read_hit[2][j], read_hit[1][j], read_hit[0][j]}) <= 1)

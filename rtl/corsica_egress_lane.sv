@@ -193,18 +193,22 @@ module corsica_egress_lane #(
   end
 
   // The checks hold from the first reset on, since a simulation may start
-  // from random state. The flag drives nothing but the checks, so synthesis
-  // drops it.
+  // from random state. In scan shift every clock gate is open and the state
+  // that they check has no meaning, so they are off while scan_en is high and
+  // from then until the next reset. The flag drives nothing but the checks,
+  // so synthesis drops it.
   logic reset_seen_q = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (scan_en) begin
+      reset_seen_q <= 1'b0;
+    end else if (!reset_n) begin
       reset_seen_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && reset_seen_q) begin
+    if (reset_n && reset_seen_q && !scan_en) begin
       assert (!(accept && head_valid_q && tail_valid_q))
         else $error("egress handle accepted into a full buffer");
       assert (!(win && !head_valid_q))

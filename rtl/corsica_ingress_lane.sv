@@ -46,8 +46,10 @@ module corsica_ingress_lane (
   logic             grant;
   logic [1:0]       waiting_next;
 
-  // The request uses the lane's own copy of the core reset, which equals
-  // reset_n in every cycle.
+  // The request uses the lane's own copy of the core reset (loop_reset_n),
+  // whose synchronizer can take a change of rst_n one edge before or after
+  // the top's copy (reset_n). Leaving reset, ready_q rises one cycle after
+  // reset_n, so no cell is accepted before both copies are released.
   assign ingress_ready = ready_q && reset_n;
   assign accept = ingress_valid && ready_q && loop_reset_n;
   assign waiting = (waiting_q != 2'd0) && loop_reset_n;
@@ -173,19 +175,23 @@ module corsica_ingress_lane (
   end
 
   // The checks hold from the first reset on, since a simulation may start
-  // from random state. The flag drives nothing but the checks, so synthesis
-  // drops it.
+  // from random state. In scan shift every clock gate is open and the state
+  // that they check has no meaning, so they are off while scan_en is high and
+  // from then until the next reset. The flag drives nothing but the checks,
+  // so synthesis drops it.
   logic reset_seen_q = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (scan_en) begin
+      reset_seen_q <= 1'b0;
+    end else if (!reset_n) begin
       reset_seen_q <= 1'b1;
     end
   end
 
   // ring occupancy
   always_ff @(posedge clk) begin
-    if (reset_n && reset_seen_q) begin
+    if (reset_n && reset_seen_q && !scan_en) begin
       assert (!(accept && waiting_q == 2'd2))
         else $error("ingress cell accepted with two waiting");
       assert (waiting_q != 2'd3)

@@ -335,17 +335,21 @@ module corsica_pb (
 
   // one reader per sub-bank
   // The check holds from the first reset on, since a simulation may start
-  // from random state. The flag drives nothing but the check.
+  // from random state. In scan shift every clock gate is open and the state
+  // that it checks has no meaning, so it is off while scan_en is high and
+  // from then until the next reset. The flag drives nothing but the check.
   logic reset_seen_q = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (scan_en) begin
+      reset_seen_q <= 1'b0;
+    end else if (!core_reset_n) begin
       reset_seen_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset_n && reset_seen_q) begin
+    if (core_reset_n && reset_seen_q && !scan_en) begin
       for (int l = 0; l < LANES; l++) begin
         for (int m = 0; m < l; m++) begin
           assert (!(win[l] && win[m] && head_subbank[4*l +: 4] == head_subbank[4*m +: 4]))

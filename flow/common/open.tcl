@@ -23,13 +23,22 @@ foreach corner $corners {
 # clock arrival as the ports' reference. Read before the extracted routes,
 # it took a register bus reference 29 ps from the mean, and the flow read
 # that bus's input hold as met where sign-off read -11.6 ps.
+# A level's budget file, where it has one, follows its constraints, as in
+# sign-off, so that every stage times the ports to the budgets by which the
+# level is signed off.
 proc read_constraints {} {
   global level
-  utl::teeStringBegin
-  read_sdc constraints/$level.sdc
-  set messages [utl::teeStringEnd]
-  if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $messages warning]} {
-    error "constraints/$level.sdc: $warning"
+  set files [list constraints/$level.sdc]
+  if {[file exists constraints/${level}_budgets.sdc]} {
+    lappend files constraints/${level}_budgets.sdc
+  }
+  foreach file $files {
+    utl::teeStringBegin
+    read_sdc $file
+    set messages [utl::teeStringEnd]
+    if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $messages warning]} {
+      error "$file: $warning"
+    }
   }
 }
 
