@@ -118,8 +118,10 @@ build/%/6_final.odb: build/%/6_final.sha256
 	$(call run_openroad,$*,$(@D)/6_final,flow/common/final.tcl)
 
 # The fakeregfile views carry no layout, so the merge lets them stay empty.
-build/%/6_final.gds: build/%/6_final.odb flow/common/stream_gds.sh
-	LEVEL=$* flow/common/stream_gds.sh $< $@
+build/%/6_final_gds.sha256: build/%/6_final.odb flow/common/stream_gds.sh FORCE
+	$(hash_inputs)
+build/%/6_final.gds: build/%/6_final_gds.sha256
+	LEVEL=$* flow/common/stream_gds.sh build/$*/6_final.odb $@
 
 # layout pictures
 # save_image draws without a display on Qt's offscreen platform.

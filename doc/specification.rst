@@ -363,7 +363,7 @@ Partition port budgets
 
 A path between the top and a partition has 889 ps less 27 ps of setup uncertainty, and each side gets a share of it, counted from the mean clock arrival at the partition's registers. An input budget is the latest arrival at the partition's pin; an output budget is the external delay, so the partition must bring the output to its pin within the rest of the period less the uncertainty. The top holds the long wires, with repeaters in the strip, so it gets the larger share wherever the partition's own path allows.
 
-The bank's inputs do not all end in a plain register. The write data and address go through the bank's port buffers and the hold buffers of its tree, and the write and read enables open the sub-banks' clock gates, whose enable is checked at the gate, ahead of the registers. Each input group therefore has its own budget: the latest arrival that leaves the group's slowest path inside the bank 10 ps of setup slack at the slow corner, rounded down to a whole percent. The bank's paths were measured on the bank's sign-off views of run freeze-signoff, timed against the 40% budget that the flow builds every bank input to:
+The bank's inputs do not all end in a plain register. The write data and address go through the bank's port buffers and the hold buffers of its tree, and the write and read enables open the sub-banks' clock gates, whose enable is checked at the gate, ahead of the registers. Each input group therefore has its own budget: the latest arrival that leaves the group's slowest path inside the bank 10 ps of setup slack at the slow corner, rounded down to a whole percent. The bank's paths were measured on the bank's sign-off views of run freeze-signoff, timed with every input at 40% of the period:
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +415,7 @@ The bank's inputs do not all end in a plain register. The write data and address
      - 40% (356 ps)
      - 506 ps
 
-"Needed inside" is 862 ps less 356 ps less the slack. ``write_address`` and the read commands could take up to 69%, 69% and 67%; they are held to 65% with the write data. The bank's outputs, ``read_valid`` and ``read_data``, keep an external delay of 75% (667 ps), which leaves the bank 195 ps: its slowest output keeps 2.0 ps of it. The flow builds the bank with every input at 40% (constraints/corsica_bank.sdc), tighter than these budgets, and the bank's sign-off reads the budgets from constraints/corsica_bank_budgets.sdc after it, so that the bank need not be built again when a share moves within what its paths leave.
+"Needed inside" is 862 ps less 356 ps less the slack. ``write_address`` and the read commands could take up to 69%, 69% and 67%; they are held to 65% with the write data. The bank's outputs, ``read_valid`` and ``read_data``, keep an external delay of 75% (667 ps), which leaves the bank 195 ps: its slowest output keeps 2.0 ps of it. constraints/corsica_bank.sdc gives every input 40%, and constraints/corsica_bank_budgets.sdc, read after it at every stage of the flow and at sign-off, sets the later budgets above, so that the bank is built to the budgets by which it is judged. A larger budget leaves less time inside the bank, so a share that moves means a new bank run.
 
 The write commands show why a single share did not fit. Each lane's slot select picks one of three slot registers through an AND-OR mux (ingress lane) whose output runs to all four banks, the east banks' pins about 300 um from the lane. With one select register, its fanout to 256 mux inputs took 137 ps through four buffers, and the write data reached the west banks' pins 506 to 531 ps and the east banks' 681 to 719 ps after their registers' mean (flat timing, run second-closure), against the 356 ps of a 40% share. The select is therefore held in eight copies a lane, one for each 32-bit slice, and the top must bring the write data to every bank by 578 ps.
 

@@ -9,8 +9,8 @@ cells = logic_cells(block)
 if not cells:
     cannot_run(name, "no standard cells in the %s database of %s" % (stage, level))
 
-# repair_timing -hold names every buffer it inserts holdN, and the clock
-# tree stage is the only one that runs it.
+# repair_timing -hold names every buffer it inserts holdN, at the clock tree,
+# global route and ECO stages alike.
 hold = [inst for inst in cells if re.fullmatch(r"hold\d+", inst.getName())]
 hold_area = sum(area(inst) for inst in hold)
 cell_area = sum(area(inst) for inst in cells)
