@@ -192,9 +192,11 @@ build/signoff/corsica_bank.status: build/corsica_bank/6_final.gds
 build/signoff/corsica_alloc.status: build/corsica_alloc/6_final.gds
 build/signoff/corsica_pb.status: build/corsica_pb/6_final.gds top-final-views \
   build/signoff/corsica_bank.status build/signoff/corsica_alloc.status
+# SIGNOFF_ARGS passes options such as --record or -j to every level's run.
+SIGNOFF_ARGS ?=
 build/signoff/%.status: FORCE
 	@mkdir -p $(@D)
-	signoff run signoff/$*.toml > build/signoff/$*.log 2>&1; echo $$? > $@; tail -3 build/signoff/$*.log
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS) > build/signoff/$*.log 2>&1; echo $$? > $@; tail -3 build/signoff/$*.log
 
 .PHONY: signoff
 signoff: $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).status)

@@ -5,8 +5,10 @@ TOP_COMMON = constraints/corsica_pb.sdc flow/common/settings.tcl flow/common/ope
   $(TOP_FLOW)/views.tcl
 TOP_ABSTRACTS = $(foreach p,$(TOP_PARTITIONS),$(TOP_BUILD)/abstracts/$(p).lef)
 
-# The top's stages run at their own thread count, beside the partitions'.
-TOP_THREADS ?= 8
+# The top's stages run at their own thread count. Only its placement runs
+# beside the partitions' stages, and its tree and later stages wait for their
+# final databases.
+TOP_THREADS ?= 12
 run_top = LEVEL=corsica_pb THREADS=$(TOP_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(1).log $(2)
 
 .PHONY: top-synth top-abstracts top-floorplan top-global-place top-place top-timing top-congestion top-image
