@@ -229,7 +229,7 @@ Both resets are active low. After power-up both must be asserted together for at
      - 8 ``clk`` cycles, overlapping
      - Both of the above. While both are asserted, ``axi_clk`` has an edge at every ``clk`` edge and ``axi_clk_phase`` is high.
 
-``ingress_ready``, ``egress_ready``, ``handle_valid`` and ``read_valid`` are low from the second ``clk`` edge at which ``rst_n`` is sampled low, and the ready outputs may rise again from the third edge at which it is sampled high. A transfer can complete in the first cycle in which a ready output is high again. The AXI ready and valid outputs are low from the third ``axi_clk`` edge at which ``axi_rst_n`` is sampled low until the third edge at which it is sampled high, or until the divider runs again after a joint reset, whichever is later. The exact cycle rules are in the interface specification (Clocks and resets).
+``ingress_ready``, ``egress_ready``, ``handle_valid`` and ``read_valid`` are low from the second ``clk`` edge at which ``rst_n`` is sampled low, and the ready outputs rise at the third edge at which it is sampled high, which ends the core reset. A transfer can complete in the first cycle in which a ready output is high again. The AXI ready and valid outputs are low from the third ``axi_clk`` edge at which ``axi_rst_n`` is sampled low until the third edge at which it is sampled high, or until the divider runs again after a joint reset, whichever is later. The exact cycle rules are in the interface specification (Clocks and resets).
 
 A core reset leaves the cell memory as it is and hands out pointers from address 0 again, so a handle held across it can name a new cell, and the block cannot tell it from a valid one. The queue manager and the egress schedulers must therefore discard every handle that they hold when ``rst_n`` is asserted, before the first cell is offered after the reset.
 
@@ -245,11 +245,11 @@ The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its gr
    * - Layer
      - Straps
    * - M9
-     - vertical, 1.6 um wide, each supply on a 10 um pitch, VSS from x = 1.7 um (y = 2.1 to 367.5 um) and VDD from x = 6.7 um (y = 6.9 to 362.7 um); the abstract's supply pins are these straps, 43 of VSS and 42 of VDD
+     - vertical, 3.0 um wide, each supply on an 8 um pitch, the first VSS strap centred at x = 2 um and the first VDD strap at x = 6 um, each running from the south edge to the north edge. The abstract's supply pins are these straps, and the hand-off LEF gives their number.
    * - M8
-     - horizontal, 0.6 um wide, each supply on a 9.6 um pitch, the two alternating
+     - horizontal, 1.4 um wide, each supply on a 4.8 um pitch, the two alternating 2.4 um apart
    * - M5
-     - the top's strap pairs in the strip and the channel on a 5.4 um pitch, and each partition's supply pins, joined to M8 by via stacks
+     - the top's pairs of 0.12 um straps in the strip and the channel on a 2.58 um pitch, and each partition's supply pins, joined to M8 by via stacks
    * - M1, M2
      - the rails of the top's own cells
 

@@ -106,7 +106,7 @@ Every handshake completes at a rising edge at which both valid and ready are hig
 Handles and sub-banks
 ---------------------
 
-The buffer holds 16 sub-banks of 256 cells. Sub-bank ``s`` is sub-bank ``j`` of bank partition ``b``, with ``s = 4b + j``. A handle is ``{s[3:0], address[7:0]}``. Ingress lane ``i`` stores its cells only in its lane group, the four sub-banks with ``s mod 4 = i``, so bits 9:8 of every handle returned on lane ``i`` equal ``i``. Any egress lane can read any handle.
+The buffer holds 16 sub-banks of 256 cells, or 12 with ``SUBBANKS`` = 3. Sub-bank ``s`` is sub-bank ``j`` of bank partition ``b``, with ``s = SUBBANKS*b + j``. A handle is ``{s[3:0], address[7:0]}``. Ingress lane ``i`` stores its cells only in its lane group, the ``SUBBANKS`` sub-banks with ``s mod 4 = i``, so bits 9:8 of every handle returned on lane ``i`` equal ``i``. Any egress lane can read any handle.
 
 A pointer is the address of one cell within a sub-bank. It is allocated when its handle is returned and freed when its handle is read. Each sub-bank keeps its free pointers in a free list. The free count of a sub-bank is the number of its pointers that are not allocated, and the free count of a lane group is the sum over its sub-banks (1,024 after a core reset, or 768 with ``SUBBANKS`` = 3).
 
@@ -124,9 +124,9 @@ Each ingress lane has a two-entry overflow FIFO for cells that were accepted but
 
 A cell accepted in cycle ``t`` is therefore allocated in cycle ``a = t + W(t) + U``, where ``U`` counts the cycles from ``t`` up to ``a`` in which the lane had a candidate but no eligible sub-bank. Its handle latency is ``2 + W(t) + U`` cycles. The statement of work's limit of four cycles holds whenever ``W(t) + U <= 2``. An uncontended cell (``W(t) = 0`` and an eligible sub-bank in cycle ``t``) returns its handle two cycles after acceptance.
 
-A sub-bank whose free count is 32 or more always has a pointer ready, except in the first 8 cycles after the end of a core reset. A sub-bank with fewer free pointers can be ineligible for a few cycles while its freed pointers move through the free list, and it is never ineligible for lack of pointers for more than 8 cycles in a row while its free count is above 0 and no further allocations are made from it. When all four sub-banks of a group have a free count of 0, the lane's cells wait in the FIFO and ``ingress_ready`` falls once two cells wait.
+A sub-bank whose free count is 32 or more always has a pointer ready, except in the first 8 cycles after the end of a core reset. A sub-bank with fewer free pointers can be ineligible for a few cycles while its freed pointers move through the free list, and it is never ineligible for lack of pointers for more than 8 cycles in a row while its free count is above 0 and no further allocations are made from it. When every sub-bank of a group has a free count of 0, the lane's cells wait in the FIFO and ``ingress_ready`` falls once two cells wait. In these rules the free count counts every allocation decided before the cycle and the free of every read that won three or more cycles before it.
 
-A lane at full rate keeps ``W`` at its value, so one cycle in which the lane's whole group is read leaves one cell waiting for as long as the lane stays at full rate. Its later handles then take three cycles. A second such cycle raises this to four. Two cells then wait in every other cycle, and ``ingress_ready`` is low in the cycle after each, so the lane no longer runs at full rate.
+A lane at full rate keeps ``W`` at its value, so one cycle in which the lane's whole group is read leaves one cell waiting for as long as the lane stays at full rate. Its later handles then take three cycles. A second such cycle holds ``ingress_ready`` low for one cycle and delays two handles to four cycles, after which one cell waits again.
 
 Egress lanes
 ------------
@@ -144,7 +144,7 @@ An uncontended handle is one that is accepted into an empty buffer (or into a bu
 Reading a handle
 ----------------
 
-A read returns the data written with that handle when the handle was returned after the last core reset and has not been read since. It then frees the pointer.
+A read returns the data written with that handle when the handle was returned after the last core reset and has not been read since. It then frees the pointer. A read that wins in cycle ``r`` finds its pointer allocated when the pointer's handle was returned in cycle ``r+2`` or earlier, and frees it from cycle ``r+3``.
 
 A read whose pointer is not allocated returns whatever the sub-bank holds at that address, frees nothing and counts as a bad free on its egress lane. This covers a handle that was never returned, a handle returned before the last core reset whose pointer has not been allocated since, and the second read of a handle. Two egress lanes presenting the same handle in the same cycle are served one after the other by the arbitration rule. Both reads return the cell's data, the lower lane's read frees the pointer and the other counts as a bad free.
 
@@ -159,6 +159,7 @@ The register block is an AXI4-Lite slave with 32-bit data on ``axi_clk``, which 
 
 * A write is taken when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response is waiting. The slave then raises ``s_axi_awready`` and ``s_axi_wready`` together for one ``axi_clk`` cycle, within three ``axi_clk`` cycles. ``s_axi_arready`` likewise rises within three ``axi_clk`` cycles of ``s_axi_arvalid``. ``s_axi_bvalid`` follows within two ``axi_clk`` cycles.
 * A read is taken when ``s_axi_arvalid`` is high and no read response is waiting, and ``s_axi_rvalid`` follows within two ``axi_clk`` cycles of ``s_axi_arready``. The read address is registered in the cycle before ``s_axi_arready`` rises, so it must be stable from the rise of ``s_axi_arvalid`` until the handshake, as AXI4-Lite requires. A master that changes it earlier gets the data of the first address.
+* A response is waiting up to and including the edge at which its handshake completes. The bounds above count ``axi_clk`` edges from the first edge at which the slave samples the valid inputs high with no response of that direction waiting, and for a response from the edge of its address handshake.
 * ``s_axi_wstrb`` selects the bytes that a write changes.
 * A read or write of an address that is not in the table below returns SLVERR (``2'b10``) and has no effect, and the read data is zero. Every other access returns OKAY. Writes to read-only registers are ignored. Bits 1:0 of an address are ignored.
 * A read and a write that are taken in the same ``axi_clk`` cycle are independent, and when they name the same register the order is free: the read returns the old or the new value.
@@ -166,7 +167,7 @@ The register block is an AXI4-Lite slave with 32-bit data on ``axi_clk``, which 
 Registers
 ---------
 
-Counters are 32 bits wide, wrap around and are cleared by the core reset only. A counter, a free count or a status bit is exact once the data path has been idle for 16 core cycles. Fields not listed read as zero.
+Counters are 32 bits wide, wrap around and are cleared by the core reset only. A counter, a free count or a status bit is exact once the data path has been idle for 16 core cycles. During traffic each value lags the data path by at most 16 core cycles and never runs ahead of it. Fields not listed read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +191,7 @@ Counters are 32 bits wide, wrap around and are cleared by the core reset only. A
    * - ``0x020 + 4g``
      - ``FREE_COUNT[g]``
      - RO
-     - 1024 (core)
+     - 1,024 (core), 768 at ``SUBBANKS`` = 3
      - Bits 10:0, free count of lane group ``g``
    * - ``0x100 + 0x20i``
      - ``ACCEPTED[i]``
@@ -234,20 +235,20 @@ Clocks and resets
      - What it does
    * - ``rst_n`` alone
      - 4 ``clk`` cycles
-     - Clears the ingress lanes, overflow FIFOs, egress buffers, arbitration, allocator, free lists, counters, status and free counts, and voids every handle. Cells in flight are lost, and no handle or read data for them leaves. The register bus keeps working: counters and status read as zero, free counts as 1,024, and writes to ``STATUS`` are ignored while the reset lasts.
+     - Clears the ingress lanes, overflow FIFOs, egress buffers, arbitration, allocator, free lists, counters, status and free counts, and voids every handle. Cells in flight are lost, and no handle or read data for them leaves. The register bus keeps working: counters and status read as zero, free counts as 1,024 (768 at ``SUBBANKS`` = 3), and writes to ``STATUS`` are ignored while the reset lasts.
    * - ``axi_rst_n`` alone
      - 8 ``clk`` cycles
      - Clears the register block: thresholds, pending transfers and responses. A write whose response is dropped may or may not have taken effect. The data path and the counters carry on.
    * - both
      - 8 ``clk`` cycles, overlapping
-     - Both of the above. While both internal resets are asserted (the core reset after its synchronizer and the register-bus reset after its synchronizer and one further register), ``axi_clk`` has a rising edge at every ``clk`` edge, so that the register block is reset at the core rate, and ``axi_clk_phase`` is high in every cycle. When either reset ends, the divider restarts at a fixed phase: the first cycle after the joint state has ``axi_clk_phase`` low, and the register block leaves reset at a rising edge of ``axi_clk`` after that, never at a core-rate edge.
+     - Both of the above. Resets that are low in the same cycle must stay low together for at least 8 ``clk`` cycles. While both internal resets are asserted (the core reset after its synchronizer and the register-bus reset after its synchronizer and one further register), ``axi_clk`` has a rising edge at every ``clk`` edge, so that the register block is reset at the core rate, and ``axi_clk_phase`` is high in every cycle. When either reset ends, the divider restarts at a fixed phase: the first cycle after the joint state has ``axi_clk_phase`` low, and the register block leaves reset at a rising edge of ``axi_clk`` after that, never at a core-rate edge.
 
 After power-up, both resets must be asserted together for at least their minimum length, which also sets the phase of the clock divider.
 
 Timing of the core reset, counting the rising edges of ``clk`` at which ``rst_n`` is sampled:
 
 * From the second edge at which ``rst_n`` is low, ``ingress_ready``, ``egress_ready``, ``handle_valid`` and ``read_valid`` are low. ``read_data`` may still carry a cell in the three cycles that follow that edge, and is zero from the third edge after it while ``read_valid`` is low.
-* They stay low until the second edge at which ``rst_n`` is high. The ready outputs may rise from the third such edge on. A cell or handle can be accepted in the first cycle in which ``ingress_ready`` or ``egress_ready`` is high again.
+* They stay low until the second edge at which ``rst_n`` is high. The ready outputs rise at the third such edge, which ends the core reset for every rule of this page. A cell or handle can be accepted in the first cycle in which ``ingress_ready`` or ``egress_ready`` is high again.
 
 Timing of the register-bus reset, counting the rising edges of ``axi_clk`` at which ``axi_rst_n`` is sampled:
 
@@ -259,4 +260,4 @@ No port accepts a transfer while the logic behind it is in reset.
 Scan
 ----
 
-In the ``shift`` mode ``scan_en`` is high, every clock gate is open, so ``axi_clk`` follows ``clk``, and ``clk`` runs at 100 MHz. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 7 pass through the four bank partitions (two each, bank ``b`` on chains ``2b`` and ``2b+1``), chains 8 to 15 through the allocator partition, and chains 16 to 19 through the top level's own registers. The scan flip-flops drive their chain from an inverting output, so a chain inverts its data once for every flip-flop it passes. Chain lengths are given in the specification. In functional operation ``scan_en`` must be low and ``scan_out`` carries no meaning.
+In the ``shift`` mode ``scan_en`` is high, every clock gate is open, so ``axi_clk`` follows ``clk``, and ``clk`` runs at 100 MHz. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 7 pass through the four bank partitions (two each, bank ``b`` on chains ``2b`` and ``2b+1``), chains 8 to 15 through the allocator partition, and chains 16 to 19 through the top level's own registers. The scan flip-flops drive their chain from an inverting output, so a chain inverts its data once for every flip-flop it passes. Chain lengths are given in the specification. After shift, both resets must be asserted together for at least 8 ``clk`` cycles, as at power-up. In functional operation ``scan_en`` must be low and ``scan_out`` carries no meaning.
