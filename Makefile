@@ -150,13 +150,28 @@ include scripts/scan.mk
 include scripts/handoff.mk
 
 # project simulations
-.PHONY: subbanks3 reset-x model-tests ci ci-signoff ci-early runs-pictures runs-bank-pictures
+.PHONY: subbanks3 reset-x scan-recovery scan-recovery-fails model-tests ci ci-signoff ci-early runs-pictures runs-bank-pictures
 
 subbanks3:
 	scripts/run_subbanks3.sh $(if $(INJECT),--inject $(INJECT))
 
 reset-x:
 	scripts/run_reset_x.sh $(if $(INJECT),--inject $(INJECT))
+
+scan-recovery:
+	scripts/run_scan_recovery.sh $(if $(INJECT),--inject $(INJECT))
+
+# Every case must fail in the simulation itself, not before it.
+scan-recovery-fails:
+	@mkdir -p build/scan_recovery/fails
+	@for case in tests/cases/scan_recovery_*.sed; do \
+	  name=$$(basename $$case .sed); name=$${name#scan_recovery_}; \
+	  log=build/scan_recovery/fails/$$name.log; \
+	  ! scripts/run_scan_recovery.sh --inject $$name > $$log 2>&1 || { echo "$$name: the case passed, see $$log"; exit 1; }; \
+	  grep -E "^SCAN_RECOVERY FAIL: subbanks[34]: (\[[0-9]+\] %Error|SCAN_RECOVERY (ERROR|FAIL))" $$log || \
+	    { echo "$$name: failed before its simulation, see $$log"; exit 1; }; \
+	  echo "$$name: fails as it should"; \
+	done
 
 model-tests:
 	/usr/bin/python3 -m pytest -q tests/test_model.py
@@ -170,7 +185,7 @@ ci-early: build/corsica_bank/3_1_global_place.odb build/corsica_alloc/1_synth.v 
 	signoff run signoff/corsica_alloc.toml --early build/corsica_alloc/1_synth.v --out build/ci/early_alloc
 	signoff run signoff/corsica_pb.toml --early build/corsica_pb/1_synth.v -D views=build/corsica_pb/abstracts --out build/ci/early_pb
 
-ci: model-tests ci-signoff ci-flow check-floorplan-fails ci-early subbanks3 reset-x
+ci: model-tests ci-signoff ci-flow check-floorplan-fails ci-early subbanks3 reset-x scan-recovery scan-recovery-fails
 
 # pictures kept in runs/, copied from the build
 runs-pictures: build/corsica_pb/3_place.png build/corsica_pb/3_congestion.png \
@@ -207,6 +222,7 @@ signoff: $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).status)
 	$(MAKE) targets || failed=1; \
 	$(MAKE) scan-shift || failed=1; \
 	$(MAKE) reset-x || failed=1; \
+	$(MAKE) scan-recovery || failed=1; \
 	exit $$failed
 
 # The bank's global-route pictures, scaled down for runs/.
