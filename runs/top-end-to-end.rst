@@ -68,3 +68,5 @@ The ECO stage ended after 5,638 s with 8,566 router violations: 27,656 after the
 The same stall has now been seen three times where the stage kept the unchanged nets and had many cells to place among their routes: run budget-views (2,628 new or resized cells, 5,113 violations), run alloc-eco-reroute's first ECO (945 cells, 539) and this run (1,635 cells, 8,566), each after the pin-access retry had run. Where few cells changed (746 in run eco-reference, 427 in budget-closure) the router converged to 0. The cause inside the router was not found. The top's ECO stage now routes every signal net again (commit of this record), as the partitions' do and as run alloc-eco-reroute's second ECO did, which routed clean; it costs about as long as the first detailed route. The run is to go on from its routed database with that stage.
 
 The ECO stage was run again on the routed database with every signal net routed again (commit 5cba1fd), and made the same 1,635 changes. Its router had 23065, 6056, 4668, 679, 189, 142, 88, 64, 42, 42 violations after its passes when this record was written, about 110 minutes in; the stage had not ended, and the final stage and sign-off had not run.
+
+The session ended before that stage did, and the build cache did not survive into the next session, so the run has no ECO result, final database, GDS or sign-off. The top was next built by ``make signoff`` from an empty build folder, on a bank built to its sign-off budgets (run clean-build).
