@@ -594,6 +594,7 @@ Records of the runs that decided something:
 * ``top-clock-tree.rst``: the top's H-tree and register tree, its failed runs, and flat timing on the three levels' trees
 * ``top-global-route-probe.rst``: the first pass of the top's global route and where it overflows
 * ``targets-first.rst``: the target scripts and flat timing on the databases before routing and the top's clock tree
+* ``scan-recovery.rst``: the RTL with its assertions through scan shift and a joint reset, and the netlists' equivalence before and after the checks were held off in shift
 * ``scan-shift.rst``: the top's own scan chains with their lockup latch and hop buffers, and the scan shift simulation of every level
 * ``top-new-bank.rst``: the top rebuilt on the bank's new outline, with the sized clock gates
 * ``bank-route.rst``: the bank's pin order, outline and macro orientation, its global and detailed route, GDS and sign-off
