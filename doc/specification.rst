@@ -69,7 +69,7 @@ The allocator is twice its estimate, because its 4,096 bitmap flops and 4,096 pr
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0782cb7, the last change to rtl/. The first full pass through every level (runs top-route and alloc-tree) called for one change, which that commit makes: sign-off's crossing check read ``reset/rst_n: stage 1 of 2 (u_reset_control.u_core_sync.gen_copy[0].first_q) must feed one flip-flop of its own clock and nothing else``, because synthesis had merged the equal first stages of the core reset's 14 synchronizer copies into one flop. The first stage now carries a keep, and the top's synthesis has 14 of them. The outlines of the die and of each partition are fixed with the freeze (Floorplan). A later RTL change needs a reason from a report, a review or a failing test, which its commit names.
+The RTL was frozen at commit 0782cb7. The first full pass through every level (runs top-route and alloc-tree) called for one change, which that commit makes: sign-off's crossing check read ``reset/rst_n: stage 1 of 2 (u_reset_control.u_core_sync.gen_copy[0].first_q) must feed one flip-flop of its own clock and nothing else``, because synthesis had merged the equal first stages of the core reset's 14 synchronizer copies into one flop. The first stage now carries a keep, and the top's synthesis has 14 of them. The outlines of the die and of each partition are fixed with the freeze (Floorplan). A later RTL change needs a reason from a report, a review or a failing test, which its commit names. Three have followed: the ingress lanes' slot select in eight copies (d3ab165, flat timing of run second-closure), the bank's checks armed only by a reset of four cycles (a967599, the top's gate simulations) and every check held off while ``scan_en`` is high and until the next reset (1cfe590, run scan-recovery). The last two change simulation checks alone, and the netlists of 1cfe590 are proven equivalent to those before it.
 
 Write path
 ----------
