@@ -17,5 +17,9 @@ set grt_repair_rounds 2
 # On the placement and tree of run alloc-clock the first route was 23 gcells
 # over capacity, at the mouth of the channel between the inner macros and at
 # the macros' lower corners, and its incremental route had not ended after
-# 28 minutes. The layers keep a fifth of their tracks instead of a quarter.
-set routing_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
+# 28 minutes. The layers kept a fifth of their tracks instead of a quarter,
+# until the netlist of commit 1cfe590 gave a first route 1 over capacity at
+# three gcells between the free lists (x = 78 to 80 um, y = 56 um), whose
+# incremental route again had not ended after 35 minutes. They now keep
+# 15%.
+set routing_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15}
