@@ -575,7 +575,7 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
    * - top-end-to-end
      - e2f8a77 (to placement), 6adcdb3 (tree), 74ce5e1 (later stages); 8 threads
      - ``corsica_pb``
-     - ECO (kept nets: stalled at 8,566 router violations; every net routed again: under way)
+     - ECO (kept nets: stalled at 8,566 router violations; every net routed again: not ended when the session and its build cache were lost)
      - -6.0 (placed), -49.1 (CTS), -33.4 (GRT), -46.0 (routed), -43.6 (after the stalled ECO)
      - -9,503.6 (CTS), -1,495.4 (GRT), -2,192.0 (routed)
      - +9.9 (SS) and +7.9 (FF) after CTS; +0.8 and +5.0 after GRT; -10.1 and -35.0 routed
