@@ -621,6 +621,7 @@ Records of the runs that decided something:
 * ``bank-outline-1.rst`` to ``bank-outline-3.rst``: three attempts at the bank's 55% outline, each judged at global route with its congestion map
 * ``bank-guard.rst``: the bank rebuilt with its checks armed after four cycles of reset, and its sign-off
 * ``alloc-closure2.rst``: the allocator's loop gates cloned per leaf and its ECO stage on kept routes, to a detailed route
+* ``alloc-loop-repeaters.rst``: repeaters on the allocation loop's long nets, tried to global route and not kept
 * ``alloc-eco-reroute.rst``: that routed allocator through the ECO stage twice (kept nets, then every net routed again) and its sign-off, with the macro clock branch traced
 * ``alloc-wirecap.rst``: the allocator's wires capped at 60 um against its long request net, stopped when its global route overflowed at the free lists' corners
 * ``bank-keepout.rst``: the bank built by the committed flow from an empty folder, its M4 short at a macro pin edge, and V4 kept off the pin edges
