@@ -107,6 +107,7 @@ $(foreach stage,$(BANK_BUDGET_STAGES),build/corsica_bank/$(stage).sha256): const
 # A level's own ECO settings are inputs of its ECO stage.
 build/corsica_alloc/5_3_eco.sha256: flow/corsica_alloc/eco_settings.tcl flow/corsica_pb/hold_trim.tcl \
   flow/common/eco_retry.tcl
+build/corsica_bank/5_3_eco.sha256: flow/corsica_bank/eco_settings.tcl
 
 build/%/5_3_eco.odb: build/%/5_3_eco.sha256
 	$(call run_openroad,$*,$(@D)/5_3_eco,flow/common/eco.tcl)
