@@ -4,6 +4,32 @@ read_db $build_dir/5_3_eco.odb
 set_layers
 set block [ord::get_db_block]
 
+# router violations left by the ECO stage
+# The ECO's router can end on a few violations (the allocator of run
+# clean-build, one V4 cut against a macro pin edge's keep-out), so the nets
+# that its report names give up their wires and are routed again.
+set eco_nets {}
+foreach {match name} [regexp -all -inline {net:(\S+)} [read [open $build_dir/5_3_eco_drc.rpt]]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "final: no net $name of the ECO's router report"
+  }
+  dict set eco_nets [$net getName] $net
+}
+if {[dict size $eco_nets]} {
+  dict for {name net} $eco_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $build_dir/6_final_eco_drc.rpt -verbose 1
+  set violations [llength [regexp -all -inline {violation type} [read [open $build_dir/6_final_eco_drc.rpt]]]]
+  puts "final $design: [dict size $eco_nets] nets of the ECO's router violations routed again, $violations violations"
+}
+
 # antennas
 # A diode repair reroutes the nets it touched, so it comes before fill.
 set antenna_rounds 0
