@@ -108,6 +108,8 @@ $(foreach stage,$(BANK_BUDGET_STAGES),build/corsica_bank/$(stage).sha256): const
 build/corsica_alloc/5_3_eco.sha256: flow/corsica_alloc/eco_settings.tcl flow/corsica_pb/hold_trim.tcl \
   flow/common/eco_retry.tcl
 build/corsica_bank/5_3_eco.sha256: flow/corsica_bank/eco_settings.tcl
+# The final stage routes again with the ECO's retry for pin access.
+build/corsica_bank/6_final.sha256 build/corsica_alloc/6_final.sha256: flow/common/eco_retry.tcl
 
 build/%/5_3_eco.odb: build/%/5_3_eco.sha256
 	$(call run_openroad,$*,$(@D)/5_3_eco,flow/common/eco.tcl)

@@ -5,9 +5,13 @@ set_layers
 set block [ord::get_db_block]
 
 # router violations left by the ECO stage
-# The ECO's router can end on a few violations (the allocator of run
-# clean-build, one V4 cut against a macro pin edge's keep-out), so the nets
-# that its report names give up their wires and are routed again.
+# The ECO's router can end on a few violations at a macro pin edge (run
+# clean-build: a V4 cut against the allocator's keep-out, an M4 short of the
+# bank's), so the nets that its report names give up their wires and are
+# routed again. Routed so among kept wires, the allocator's router stopped
+# on a pin without an access point, so the ECO's retry wraps the router here
+# too.
+source flow/common/eco_retry.tcl
 set eco_nets {}
 foreach {match name} [regexp -all -inline {net:(\S+)} [read [open $build_dir/5_3_eco_drc.rpt]]] {
   set net [$block findNet $name]
