@@ -7,31 +7,60 @@ set block [ord::get_db_block]
 # router violations left by the ECO stage
 # The ECO's router can end on a few violations at a macro pin edge (run
 # clean-build: a V4 cut against the allocator's keep-out, an M4 short of the
-# bank's), so the nets that its report names give up their wires and are
-# routed again. Routed so among kept wires, the allocator's router stopped
-# on a pin without an access point, so the ECO's retry wraps the router here
-# too.
+# bank's). Routing only the named nets again left the allocator's V4 cut
+# where it was, so every net on the cells near each violation gives up its
+# wires too, within 2 um and then 5 um, and the router runs again. Routed
+# among kept wires, the allocator's router stopped on a pin without an
+# access point, so the ECO's retry wraps the router here too.
 source flow/common/eco_retry.tcl
-set eco_nets {}
-foreach {match name} [regexp -all -inline {net:(\S+)} [read [open $build_dir/5_3_eco_drc.rpt]]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
+set report $build_dir/5_3_eco_drc.rpt
+set round 0
+foreach margin {2.0 5.0} {
+  set text [read [open $report]]
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+  if {![llength $boxes]} {
+    break
   }
-  if {$net eq "NULL"} {
-    error "final: no net $name of the ECO's router report"
+  incr round
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "final: no net $name in $report"
+    }
+    dict set nets [$net getName] $net
   }
-  dict set eco_nets [$net getName] $net
-}
-if {[dict size $eco_nets]} {
-  dict for {name net} $eco_nets {
+  foreach {match x0 y0 x1 y1} $boxes {
+    set left [dbu [expr {$x0 - $margin}]]
+    set bottom [dbu [expr {$y0 - $margin}]]
+    set right [dbu [expr {$x1 + $margin}]]
+    set top [dbu [expr {$y1 + $margin}]]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] || [$box xMax] < $left || [$box xMin] > $right || \
+          [$box yMax] < $bottom || [$box yMin] > $top} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $build_dir/6_final_eco_drc.rpt -verbose 1
-  set violations [llength [regexp -all -inline {violation type} [read [open $build_dir/6_final_eco_drc.rpt]]]]
-  puts "final $design: [dict size $eco_nets] nets of the ECO's router violations routed again, $violations violations"
+  set report $build_dir/6_final_eco_drc.rpt
+  detailed_route -output_drc $report -verbose 1
+  set violations [llength [regexp -all -inline {violation type} [read [open $report]]]]
+  puts "final $design: round $round, [dict size $nets] nets within $margin um of the router's violations routed again, $violations violations"
 }
 
 # antennas
