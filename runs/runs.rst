@@ -582,6 +582,36 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 0
      - 0 after the detailed route, 8,566 after the stalled ECO
      - 6,647.9 (CTS)
+   * - clean-build
+     - 690d892 to 6a257ac (make from an empty folder; 4 threads)
+     - ``corsica_bank``
+     - sign-off (SIGNOFF OPEN: goal open)
+     - -0.3 (CTS), -57.6 (first GRT, overflow 137), -22.1 (GRT at 0.20), -23.7 (routed), +7.6 (final), +7.5 (sign-off)
+     - -43.2 (routed), 0 (final)
+     - +25.5 (SS) and +6.0 (FF) after the final stage
+     - 0
+     - 0
+     - 1,653.0 (sign-off)
+   * - clean-build
+     - 690d892 to 6a257ac (make from an empty folder; 4 threads)
+     - ``corsica_alloc``
+     - sign-off (SIGNOFF FAIL: one V4 cut at a pin edge; setup listed)
+     - -8.6 (CTS), -16.2 (GRT at 0.15), -29.7 (routed), -20.4 (ECO), -23.3 (final), -23.1 (sign-off)
+     - -205.2 (final)
+     - +24.9 (SS) and +8.2 (FF) after the final stage
+     - 0 (first route at 0.20: 10, then a hung incremental route)
+     - 4 after the final stage (sign-off counts 1)
+     - 7,116.1 (sign-off)
+   * - clean-build
+     - 690d892 (12 threads)
+     - ``corsica_pb``
+     - global route (running)
+     - -9.5 (placed), -53.6 (CTS)
+     - -8,426.5 (CTS)
+     - +9.4 (SS) and +9.3 (FF) after CTS
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -621,6 +651,7 @@ Records of the runs that decided something:
 * ``bank-outline-1.rst`` to ``bank-outline-3.rst``: three attempts at the bank's 55% outline, each judged at global route with its congestion map
 * ``bank-guard.rst``: the bank rebuilt with its checks armed after four cycles of reset, and its sign-off
 * ``alloc-closure2.rst``: the allocator's loop gates cloned per leaf and its ECO stage on kept routes, to a detailed route
+* ``clean-build.rst``: every level from an empty build folder with the bank built to its sign-off budgets, the partitions' route settings and the final stage's reroute of the ECO's router violations
 * ``alloc-loop-repeaters.rst``: repeaters on the allocation loop's long nets, tried to global route and not kept
 * ``alloc-eco-reroute.rst``: that routed allocator through the ECO stage twice (kept nets, then every net routed again) and its sign-off, with the macro clock branch traced
 * ``alloc-wirecap.rst``: the allocator's wires capped at 60 um against its long request net, stopped when its global route overflowed at the free lists' corners

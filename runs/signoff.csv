@@ -2,33 +2,33 @@ name,figure,value
 corsica_alloc,bench_cycles,1359
 corsica_alloc,bench_read_cells_per_cycle,4
 corsica_alloc,bench_write_cells_per_cycle,4
-corsica_alloc,cell_area_um2,7480.23
+corsica_alloc,cell_area_um2,7116.06
 corsica_alloc,core_area_um2,13536.8
 corsica_alloc,die_area_um2,14068.1
 corsica_alloc,excepted_endpoints,0
 corsica_alloc,exceptions,2
-corsica_alloc,hold_slack_ns,0.006532
+corsica_alloc,hold_slack_ns,0.008208
 corsica_alloc,period_ns,0.889
-corsica_alloc,power_mw,39.5382
-corsica_alloc,setup_slack_ns,-0.038633
-corsica_alloc,synth_cells,36631
-corsica_alloc,timed_endpoints,40108
-corsica_alloc,wire_length_um,333622
+corsica_alloc,power_mw,39.1935
+corsica_alloc,setup_slack_ns,-0.023053
+corsica_alloc,synth_cells,36600
+corsica_alloc,timed_endpoints,40174
+corsica_alloc,wire_length_um,328774
 corsica_bank,bench_cycles,1359
 corsica_bank,bench_read_cells_per_cycle,4
 corsica_bank,bench_write_cells_per_cycle,4
-corsica_bank,cell_area_um2,1653.79
+corsica_bank,cell_area_um2,1652.98
 corsica_bank,core_area_um2,24892.8
 corsica_bank,die_area_um2,25607.7
 corsica_bank,excepted_endpoints,0
 corsica_bank,exceptions,2
-corsica_bank,hold_slack_ns,0.006358
+corsica_bank,hold_slack_ns,0.006002
 corsica_bank,period_ns,0.889
-corsica_bank,power_mw,64.9947
-corsica_bank,setup_slack_ns,0.001594
-corsica_bank,synth_cells,6946
+corsica_bank,power_mw,64.9387
+corsica_bank,setup_slack_ns,0.007458
+corsica_bank,synth_cells,6950
 corsica_bank,timed_endpoints,12904
-corsica_bank,wire_length_um,327601
+corsica_bank,wire_length_um,325102
 corsica_pb,bench_cycles,1359
 corsica_pb,bench_read_cells_per_cycle,4
 corsica_pb,bench_write_cells_per_cycle,4
