@@ -605,11 +605,11 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
    * - clean-build
      - 690d892 (12 threads)
      - ``corsica_pb``
-     - global route (running)
-     - -9.5 (placed), -53.6 (CTS)
-     - -8,426.5 (CTS)
-     - +9.4 (SS) and +9.3 (FF) after CTS
-     -
+     - detailed route (running)
+     - -9.5 (placed), -53.6 (CTS), -36.3 (GRT)
+     - -8,426.5 (CTS), -1,762.0 (GRT)
+     - +9.4 (SS) and +9.3 (FF) after CTS; +0.9 and +10.0 after GRT
+     - 0
      -
      -
 
