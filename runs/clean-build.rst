@@ -61,4 +61,4 @@ Top
 
 Placement on the partitions' placed views: floorplan, global placement 172 s, placement 468 s, worst setup -9.5 ps with ideal clocks, 78% of the rows in use (run top-end-to-end: -6.0 ps).
 
-The tree (12 threads, 316 s) on the partitions' final views: 7 divider chain buffers (the slow corner alone read ``axi_clk`` at 472.3 ps against ``clk`` at 465.7 ps with 8, so one came off), the allocator's branch with two delay cells, no chain buffer in front of the head. After its repair, setup -53.6 ps (TNS -8,426.5 ps) and hold +9.4 ps at SS and +9.3 ps at FF, against -49.1 ps (TNS -9,503.6 ps), +9.9 and +7.9 ps in run top-end-to-end. Global route 3,345 s, overflow 0 before and after the repair. Repair rounds: -36.4 ps (TNS -1,656.4 ps), -36.3 and -36.3 ps; final setup -36.3 ps (TNS -1,762.0 ps), hold +0.9 ps at SS and +10.0 ps at FF, against -33.4 ps (TNS -1,495.4 ps) in run top-end-to-end. The worst path still starts at lane 0's select copies, which clock at 553.5 ps against a register mean near 466 ps, and ends at ``u_bank3``'s write data. The detailed route was running when this record was written.
+The tree (12 threads, 316 s) on the partitions' final views: 7 divider chain buffers (the slow corner alone read ``axi_clk`` at 472.3 ps against ``clk`` at 465.7 ps with 8, so one came off), the allocator's branch with two delay cells, no chain buffer in front of the head. After its repair, setup -53.6 ps (TNS -8,426.5 ps) and hold +9.4 ps at SS and +9.3 ps at FF, against -49.1 ps (TNS -9,503.6 ps), +9.9 and +7.9 ps in run top-end-to-end. Global route 3,345 s, overflow 0 before and after the repair. Repair rounds: -36.4 ps (TNS -1,656.4 ps), -36.3 and -36.3 ps; final setup -36.3 ps (TNS -1,762.0 ps), hold +0.9 ps at SS and +10.0 ps at FF, against -33.4 ps (TNS -1,495.4 ps) in run top-end-to-end. The worst path still starts at lane 0's select copies, which clock at 553.5 ps against a register mean near 466 ps, and ends at ``u_bank3``'s write data. Detailed route 4,015 s at 12 threads: 20,548 violations after the first pass, then 4,690, 3,282, 339, 77, 11, 11, 2, 2 and 1 from the tenth pass to the last, an M3 spacing of the repeater net ``write_repeater_4455_net26769`` against ``u_alloc``'s edge at (279.72, 229.28) um. The ECO stage, which routes every signal net again, was running when this record was written.

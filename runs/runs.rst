@@ -605,12 +605,12 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
    * - clean-build
      - 690d892 (12 threads)
      - ``corsica_pb``
-     - detailed route (running)
+     - ECO (running)
      - -9.5 (placed), -53.6 (CTS), -36.3 (GRT)
      - -8,426.5 (CTS), -1,762.0 (GRT)
      - +9.4 (SS) and +9.3 (FF) after CTS; +0.9 and +10.0 after GRT
      - 0
-     -
+     - 1 after the detailed route
      -
 
 Records of the runs that decided something:
