@@ -602,6 +602,16 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 0 (first route at 0.20: 10, then a hung incremental route)
      - 4 after the final stage (sign-off counts 1)
      - 7,116.1 (sign-off)
+   * - alloc-keepout-cut
+     - this run's commit (final stage; 4 threads)
+     - ``corsica_alloc``
+     - sign-off (SIGNOFF OPEN: setup listed)
+     - -21.3 (final), -24.8 (sign-off)
+     - -181.2 (final)
+     - +24.6 (SS) and +8.2 (FF) after the final stage
+     - 0
+     - 0 in sign-off's check (the router's report lists 3)
+     - 7,116.1 (sign-off)
    * - clean-build
      - 690d892 (12 threads)
      - ``corsica_pb``
@@ -651,6 +661,7 @@ Records of the runs that decided something:
 * ``bank-outline-1.rst`` to ``bank-outline-3.rst``: three attempts at the bank's 55% outline, each judged at global route with its congestion map
 * ``bank-guard.rst``: the bank rebuilt with its checks armed after four cycles of reset, and its sign-off
 * ``alloc-closure2.rst``: the allocator's loop gates cloned per leaf and its ECO stage on kept routes, to a detailed route
+* ``alloc-keepout-cut.rst``: the allocator's V4 cut beside a pin-edge keep-out, routed away in the final stage, and its sign-off
 * ``clean-build.rst``: every level from an empty build folder with the bank built to its sign-off budgets, the partitions' route settings and the final stage's reroute of the ECO's router violations
 * ``alloc-loop-repeaters.rst``: repeaters on the allocation loop's long nets, tried to global route and not kept
 * ``alloc-eco-reroute.rst``: that routed allocator through the ECO stage twice (kept nets, then every net routed again) and its sign-off, with the macro clock branch traced

@@ -9,11 +9,11 @@ corsica_alloc,excepted_endpoints,0
 corsica_alloc,exceptions,2
 corsica_alloc,hold_slack_ns,0.008208
 corsica_alloc,period_ns,0.889
-corsica_alloc,power_mw,39.1935
-corsica_alloc,setup_slack_ns,-0.023053
+corsica_alloc,power_mw,39.1936
+corsica_alloc,setup_slack_ns,-0.024773
 corsica_alloc,synth_cells,36600
 corsica_alloc,timed_endpoints,40174
-corsica_alloc,wire_length_um,328774
+corsica_alloc,wire_length_um,328778
 corsica_bank,bench_cycles,1359
 corsica_bank,bench_read_cells_per_cycle,4
 corsica_bank,bench_write_cells_per_cycle,4

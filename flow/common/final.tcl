@@ -13,6 +13,50 @@ set block [ord::get_db_block]
 # among kept wires, the allocator's router stopped on a pin without an
 # access point, so the ECO's retry wraps the router here too.
 source flow/common/eco_retry.tcl
+
+# A V4 cut beside a pin-edge keep-out
+# The ECO's router can leave a V4 cut closer to a pin-edge keep-out strip
+# than the tech LEF's cut spacing table allows (run clean-build: 24 nm
+# against 34 nm outside free list 0's strip), and the rounds below kept it.
+# For each V4 obstruction that such a violation names, a copy grown by that
+# spacing is added while the final stage routes again, so that no cut lands
+# within it, and is removed before the database is written (run
+# alloc-keepout-cut).
+set cut_spacing 0.034
+set grown_keepouts {}
+proc grow_cut_keepouts {text} {
+  global cut_spacing grown_keepouts
+  set block [ord::get_db_block]
+  set via_layer [[[ord::get_db] getTech] findLayer V4]
+  set grow [dbu $cut_spacing]
+  set pattern {violation type: Lef58CutSpacingTable\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer V4}
+  foreach {match sources x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+    if {![string match "*obstruction:*" $sources]} {
+      continue
+    }
+    set found 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {$obstruction in [dict values $grown_keepouts] || [$box getTechLayer] ne $via_layer || \
+          [$box xMin] > [dbu $x1] + $grow || [$box xMax] < [dbu $x0] - $grow || \
+          [$box yMin] > [dbu $y1] + $grow || [$box yMax] < [dbu $y0] - $grow} {
+        continue
+      }
+      incr found
+      set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[lsearch -exact [dict keys $grown_keepouts] $key] >= 0} {
+        continue
+      }
+      set grown [odb::dbObstruction_create $block $via_layer [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+      dict set grown_keepouts $key $grown
+    }
+    if {!$found} {
+      error "final: no V4 obstruction beside the router's cut spacing violation at ($x0, $y0)"
+    }
+  }
+}
+
 set report $build_dir/5_3_eco_drc.rpt
 set round 0
 foreach margin {2.0 5.0} {
@@ -22,6 +66,7 @@ foreach margin {2.0 5.0} {
     break
   }
   incr round
+  grow_cut_keepouts $text
   set nets [dict create]
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     set net [$block findNet $name]
@@ -62,6 +107,11 @@ foreach margin {2.0 5.0} {
   set violations [llength [regexp -all -inline {violation type} [read [open $report]]]]
   puts "final $design: round $round, [dict size $nets] nets within $margin um of the router's violations routed again, $violations violations"
 }
+
+dict for {key grown} $grown_keepouts {
+  odb::dbObstruction_destroy $grown
+}
+puts "final $design: [dict size $grown_keepouts] V4 keep-outs grown by $cut_spacing um while routing again"
 
 # antennas
 # A diode repair reroutes the nets it touched, so it comes before fill.
