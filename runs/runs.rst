@@ -603,7 +603,7 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 4 after the final stage (sign-off counts 1)
      - 7,116.1 (sign-off)
    * - alloc-keepout-cut
-     - this run's commit (final stage; 4 threads)
+     - 623320c (final stage; 4 threads)
      - ``corsica_alloc``
      - sign-off (SIGNOFF OPEN: setup listed)
      - -21.3 (final), -24.8 (sign-off)

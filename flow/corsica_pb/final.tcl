@@ -6,6 +6,11 @@ read_db $build_dir/5_3_eco.odb
 set_layers
 set block [ord::get_db_block]
 
+# The router runs here among kept wires, where it stopped once on a pin
+# without an access point (run clean-build: a register block scan enable
+# beside the edge row's cell), so the ECO's retry wraps it here too.
+source flow/common/eco_retry.tcl
+
 # antennas
 # A diode repair reroutes the nets it touched, so it comes before fill.
 set antenna_rounds 0

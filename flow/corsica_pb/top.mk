@@ -144,7 +144,7 @@ $(TOP_BUILD)/5_3_eco.sha256: $(TOP_BUILD)/5_2_route.odb $(TOP_COMMON) flow/commo
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_eco.sha256
 	$(call run_top,$(@D)/5_3_eco,$(TOP_FLOW)/eco.tcl)
 
-$(TOP_BUILD)/6_final.sha256: $(TOP_BUILD)/5_3_eco.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl FORCE
+$(TOP_BUILD)/6_final.sha256: $(TOP_BUILD)/5_3_eco.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl flow/common/eco_retry.tcl FORCE
 	$(hash_inputs)
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.sha256
 	$(call run_top,$(@D)/6_final,$(TOP_FLOW)/final.tcl)
