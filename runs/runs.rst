@@ -613,15 +613,15 @@ Each row is one run of the flow on a committed state. Times are at the slow corn
      - 0 in sign-off's check (the router's report lists 3)
      - 7,116.1 (sign-off)
    * - clean-build
-     - 690d892 (12 threads)
+     - 690d892 (to the ECO stage), 2099de3 (final stage); 12 threads
      - ``corsica_pb``
-     - ECO (running)
-     - -9.5 (placed), -53.6 (CTS), -36.3 (GRT)
-     - -8,426.5 (CTS), -1,762.0 (GRT)
-     - +9.4 (SS) and +9.3 (FF) after CTS; +0.9 and +10.0 after GRT
+     - sign-off (SIGNOFF OPEN: every miss listed)
+     - -9.5 (placed), -53.6 (CTS), -36.3 (GRT), -59.4 (routed), -43.0 (ECO and final, on the budget views), -18.2 (sign-off)
+     - -8,426.5 (CTS), -1,762.0 (GRT), -5,503.9 (routed), -5,203.4 (final)
+     - +9.4 (SS) and +9.3 (FF) after CTS; +0.9 and +10.0 after GRT; -12.3 and +7.1 final; -2.1 and +9.0 at sign-off
      - 0
-     - 1 after the detailed route
-     -
+     - 1 after the detailed route, 0 after the ECO and final stages
+     - 6,746.4 (sign-off, the top's own cells)
 
 Records of the runs that decided something:
 
@@ -669,4 +669,4 @@ Records of the runs that decided something:
 * ``bank-keepout.rst``: the bank built by the committed flow from an empty folder, its M4 short at a macro pin edge, and V4 kept off the pin edges
 * ``top-end-to-end.rst``: the top built in one run by the current flow on the rebuilt partitions, with the divider delay chain, far-sink leaves and the tree buffered every 50 um
 
-The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the final database of run eco-reference's top, drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.
+The pictures ``corsica_pb_place.png`` and ``corsica_pb_congestion.png`` are copied from the build by ``make runs-pictures``. The top's placement picture is from the run top-new-bank, the congestion picture from top-first-placement. ``corsica_bank_place.png`` and ``corsica_alloc_place.png`` are the partitions' placements of the run top-placement-closed. ``corsica_bank_grt.png`` and ``corsica_bank_congestion.png`` come from the global route of the run bank-route, by ``make runs-bank-pictures``. ``corsica_pb_final.png`` is the final database of run clean-build's top (commit 2099de3), drawn by ``flow/corsica_pb/image.py`` (``make build/corsica_pb/6_final.png``). ``corsica_pb_grt_read_combine.png`` is the remaining overflow of the ten-round route of top-read-combine, drawn by ``flow/corsica_pb/image.py`` from that route's congestion report on the run's placement.

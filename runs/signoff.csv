@@ -32,16 +32,16 @@ corsica_bank,wire_length_um,325102
 corsica_pb,bench_cycles,1359
 corsica_pb,bench_read_cells_per_cycle,4
 corsica_pb,bench_write_cells_per_cycle,4
-corsica_pb,cell_area_um2,6682.83
+corsica_pb,cell_area_um2,6746.37
 corsica_pb,core_area_um2,156870
 corsica_pb,die_area_um2,156936
 corsica_pb,excepted_endpoints,60
 corsica_pb,exceptions,3
-corsica_pb,hold_slack_ns,0.004964
+corsica_pb,hold_slack_ns,-0.002134
 corsica_pb,max_delays_ns,0.889
 corsica_pb,period_ns,0.889
-corsica_pb,power_mw,350.567
-corsica_pb,setup_slack_ns,-0.003976
-corsica_pb,synth_cells,15521
+corsica_pb,power_mw,351.527
+corsica_pb,setup_slack_ns,-0.018211
+corsica_pb,synth_cells,15536
 corsica_pb,timed_endpoints,32714
-corsica_pb,wire_length_um,1.67197e+06
+corsica_pb,wire_length_um,1.672e+06
